@@ -26,7 +26,8 @@ gapped                 feeder gaps with a throughput figure, heavy gaps, a late 
                        gapped direction stream, and 1,000-cycle feeder gaps inside
                        planes and at brick changes in both passes (starved part)
 reset                  reset in mid-traffic with every ``tvalid`` high, a transfer at
-                       the first cycle after reset, reset in mid restriction
+                       the first cycle after reset, reset in mid restriction and in
+                       the last plane of a restriction brick
 config                 configuration changes between back-to-back bricks, packets
                        inside bricks, packets that replace one another
 malformed              unknown tags, rejected depths, framing errors on both
@@ -51,12 +52,61 @@ Mutants
 
 ``signoff`` draws mutants of the RTL and runs the bench on each. In the
 default draw 29 of 30 are caught over all modules and 20 of 20 in control
-logic. The one survivor makes the restriction unit write the partial-sum
-SRAM on a coarse point's last contribution as well. It survives every run,
-the ``packets`` and ``credits`` runs included. We found no port-level case
-that shows it: by our reading of the restriction unit, each address it
-writes is written again by the next brick's first contribution before any
-read, also across a reset. This reading was not proved.
+logic. The one survivor holds the partial-sum write enable of the
+restriction unit high on a coarse point's last contribution, so the last
+plane of a restriction brick writes the finished sum back into the word it
+read. No port sequence can show it, and the reason is checked by the bench
+on every run.
+
+Fine plane ``z`` of a restriction brick reads the partial-sum SRAM for bit 1
+of ``z`` and writes the other SRAM at odd ``z``, or the same one at even
+``z``. Plane 1 reads nothing, and every plane visits all 64 coarse points. A
+read at plane ``z`` therefore always finds the word that plane ``z-1`` of the
+same brick wrote. For example, the SRAM for odd coarse planes is written by
+plane 1 and first read by plane 2, and the one for even coarse planes is
+written by plane 3 and first read by plane 4. The depth is even, so the last
+plane ``D-2`` is even and only reads. The word it leaves, which we call
+closed, is written again by a later brick before any read. A reset starts
+the next brick at plane 1, and the SRAMs are not reset, so the same holds
+across a reset.
+
+The bench model walks this schedule for every restriction brick in lane
+order, with the SRAM words kept over resets. It fails the run when a read
+finds a word that plane ``z-1`` of its own brick did not write, or a closed
+word. A brick that a reset cuts short is walked in full, which can only
+close more words. Each run prints its counts:
+
+=============  ==================  =============  ==============
+Run            Restriction bricks  Words closed   Written again
+=============  ==================  =============  ==============
+restriction    3                   192            128
+backpressure   4                   256            128
+gapped         5                   320            256
+reset          3                   192            128
+config         3                   192            64
+saturation     1                   64             0
+mixed          1                   64             0
+packets        12                  768            640
+credits        7                   448            384
+=============  ==================  =============  ==============
+
+The workload, operators and malformed runs have no restriction brick. We
+saw the check fail with a schedule whose odd planes wrote the SRAM they had
+read: nine runs failed, and the restriction run reported plane 2 of its
+third brick reading words closed by plane 2 of the second.
+
+The bench cannot see the SRAM pins, since a bench must not reach inside the
+design, so the check holds the schedule of the specification (section
+Operation, Restriction) and not the RTL's own accesses. A probe bound into
+the restriction unit in a separate build, which is not kept in the
+repository, watched the SRAM ports over the
+same twelve runs. It counted the words closed and written again as in the
+table, except in the reset run, where the RTL closed 76 words and wrote 12
+of them again because two bricks were cut short. It found no read of a
+closed word, both on the RTL and with the survivor in place (packets run:
+768 words closed, all 768 written by the survivor, 640 written again, none
+read). A read of a stale word would also show as a wrong coarse beat, which
+the scoreboard compares bit for bit.
 
 Own checks
 ----------

@@ -388,6 +388,8 @@ module smg_tile_tb;
     update_release = -1;
     dir_stop_after = NEVER;
     wait_cycles(300);
+    $display("partial sums: restriction bricks %0d, words closed at a last plane %0d, written again %0d",
+             model.restriction_bricks, model.closed_words, model.closed_rewritten);
     $display("FIGURE cycles %0d", model.cycle);
     if (model.errors == 0)
       $display("BENCH PASS");
@@ -550,6 +552,19 @@ module smg_tile_tb;
     transfers = first_edge_transfers;
     pulse_reset(1 + model.traffic_random.below(4));
     model.send_config(model.random_config(6, 0, 0));
+    model.add_brick(MODE_RANDOM);
+    check_reset_access(transfers);
+    wait_idle();
+
+    // Reset in the last plane of a restriction brick, then a restriction
+    // brick that reads both partial-sum SRAMs. The last plane sends coarse
+    // plane 2, after the 64 beats of planes 0 and 1.
+    model.send_config(model.random_config(6, model.data_random.coin(), 1));
+    model.add_brick(MODE_RANDOM);
+    wait_coarse(model.coarse_taken + longint'(COARSE_POINTS + 4 + model.traffic_random.below(24)));
+    transfers = first_edge_transfers;
+    pulse_reset(1 + model.traffic_random.below(4));
+    model.send_config(model.random_config(8, model.data_random.coin(), 1));
     model.add_brick(MODE_RANDOM);
     check_reset_access(transfers);
     wait_idle();

@@ -11,6 +11,7 @@ package smg_tile_tb_pkg;
   localparam int DIR_PLANE_BEATS = ROW_PAIRS * (HEIGHT - 2);
   localparam int COARSE_WIDTH = WIDTH / 2;
   localparam int COARSE_HEIGHT = HEIGHT / 2;
+  localparam int COARSE_POINTS = COARSE_WIDTH * COARSE_HEIGHT;
 
   localparam longint VALUE_MAX = (64'sd1 <<< 23) - 1;
   localparam longint VALUE_MIN = -(64'sd1 <<< 23);
@@ -381,6 +382,17 @@ package smg_tile_tb_pkg;
     longint measured_points;
     longint max_dir_latency;
 
+    // Partial-sum words of the restriction unit, by SRAM and coarse point:
+    // the restriction brick and fine plane that wrote each word last, and
+    // whether its last read was a coarse point's last contribution. The
+    // SRAMs are not reset, so neither is this.
+    int     partial_brick [2][COARSE_POINTS];
+    int     partial_plane [2][COARSE_POINTS];
+    bit     partial_closed [2][COARSE_POINTS];
+    int     restriction_bricks;
+    longint closed_words;
+    longint closed_rewritten;
+
     // Brick being generated
     config_t configuration;
     int      depth;
@@ -407,6 +419,15 @@ package smg_tile_tb_pkg;
       previous_coarse_data = '0;
       previous_coarse_last = 1'b0;
       held_packets = 0;
+      for (int side = 0; side < 2; side++)
+        for (int address = 0; address < COARSE_POINTS; address++) begin
+          partial_brick[side][address] = -1;
+          partial_plane[side][address] = -1;
+          partial_closed[side][address] = 1'b0;
+        end
+      restriction_bricks = 0;
+      closed_words = 0;
+      closed_rewritten = 0;
       flush();
     endfunction
 
@@ -922,6 +943,53 @@ package smg_tile_tb_pkg;
       return {f[23:0], a[11:0], u[23:0]};
     endfunction
 
+    // Partial-sum schedule of one restriction brick, in the order of the
+    // lane. Fine plane z reads the SRAM for bit 1 of z (plane 1 reads
+    // nothing) and writes the other SRAM at odd z and the same one at even
+    // z. The last plane, which is even, writes nothing: its read takes the
+    // coarse point's last contribution and leaves the word closed. We hold
+    // that every read finds the word that plane z-1 of its own brick wrote,
+    // so a closed word is always written again before it is read, and
+    // whatever a write at the last plane put into it is never seen. Bricks
+    // that a reset cuts short are walked in full, which only closes more
+    // words.
+    function void walk_partial_sums(int planes);
+      int brick;
+      int read_side;
+      int write_side;
+      brick = restriction_bricks++;
+      for (int z = 1; z <= planes - 2; z++) begin
+        read_side = (z >> 1) & 1;
+        write_side = z % 2 == 1 ? 1 - read_side : read_side;
+        for (int address = 0; address < COARSE_POINTS; address++) begin
+          if (z != 1) begin
+            if (partial_closed[read_side][address])
+              fail($sformatf("restriction brick %0d, plane %0d reads partial-sum word %0d of SRAM %0d, closed by plane %0d of brick %0d and not written since",
+                             brick, z, address, read_side, partial_plane[read_side][address],
+                             partial_brick[read_side][address]));
+            else if (partial_brick[read_side][address] != brick ||
+                     partial_plane[read_side][address] != z - 1)
+              fail($sformatf("restriction brick %0d, plane %0d reads partial-sum word %0d of SRAM %0d, last written by plane %0d of brick %0d",
+                             brick, z, address, read_side, partial_plane[read_side][address],
+                             partial_brick[read_side][address]));
+          end
+
+          if (z == planes - 2) begin
+            partial_closed[read_side][address] = 1'b1;
+            partial_brick[read_side][address] = brick;
+            partial_plane[read_side][address] = z;
+            closed_words++;
+          end else begin
+            if (partial_closed[write_side][address])
+              closed_rewritten++;
+            partial_closed[write_side][address] = 1'b0;
+            partial_brick[write_side][address] = brick;
+            partial_plane[write_side][address] = z;
+          end
+        end
+      end
+    endfunction
+
     // One brick in the configuration in force at its first record beat
     function void add_brick(int mode, int record_flip_percent = 0, int dir_flip_percent = 0);
       int points;
@@ -1015,6 +1083,7 @@ package smg_tile_tb_pkg;
               dir_queue.push_back(dir_beat);
             end
       end else begin
+        walk_partial_sums(depth);
         for (int k = 0; k < depth / 2; k++)
           for (int j = 0; j < COARSE_HEIGHT; j++)
             for (int i = 0; i < COARSE_WIDTH; i += 2) begin
