@@ -1,10 +1,5 @@
-# Clock balancing after the tree
+# Clock sinks, latency and leaf buffers after the tree
 
-# The tree builder balances each gated branch on its own, and its leaves end
-# up to 130 ps apart at the slow corner. Every clock net that reaches
-# register or macro clock pins, and whose latency is below the target, gets a
-# chain of buffers between it and those pins. The target is a high
-# percentile of the latencies, so that few nets need speeding up.
 proc clock_sinks {} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -28,97 +23,6 @@ proc iterm_arrival {iterm} {
   get_property $pin arrival_max_rise
 }
 
-proc balance_leaves {percentile step tolerance master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  estimate_parasitics -placement
-  set latencies {}
-  set all {}
-  dict for {net iterms} [clock_sinks] {
-    set latest 0
-    foreach iterm $iterms {
-      set latest [expr {max($latest, [iterm_arrival $iterm])}]
-    }
-    lappend latencies [list $net $iterms $latest]
-    foreach iterm $iterms {
-      lappend all $latest
-    }
-  }
-  set all [lsort -real $all]
-  set target [lindex $all [expr {int([llength $all] * $percentile / 100.0)}]]
-
-  set chains 0
-  set buffers 0
-  foreach entry $latencies {
-    lassign $entry net iterms latest
-    set count [expr {int(round(($target - $latest) / $step))}]
-    if {$target - $latest < $tolerance || $count < 1} {
-      continue
-    }
-
-    # A leaf buffer that drives only these pins is delayed at its input, so
-    # that it keeps its load. Otherwise the pins move to the chain's end.
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set leaf [expr {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]
-                    && [llength [$net getITerms]] == [llength $iterms] + 1}]
-    if {$leaf} {
-      set input [$driver findITerm A]
-      set source [$input getNet]
-      set moved [list $input]
-      lassign [pin_center $input] x y
-    } else {
-      set source $net
-      set moved $iterms
-      set x 0
-      set y 0
-      foreach iterm $iterms {
-        lassign [pin_center $iterm] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-      }
-      set x [expr {$x / [llength $iterms]}]
-      set y [expr {$y / [llength $iterms]}]
-      incr count -1
-      set count [expr {max($count, 0)}]
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      set name clkdelay_${chains}_$i
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set source $output
-      incr buffers
-    }
-    if {!$leaf} {
-      set name clkdelay_${chains}_last
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set source $output
-      incr buffers
-    }
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $source
-    }
-    incr chains
-  }
-  return [list [format %.1f $target] $chains $buffers]
-}
-
 # Latency spread of the register and macro clock pins at the slow corner
 proc latency_spread {} {
   estimate_parasitics -placement
@@ -133,4 +37,100 @@ proc latency_spread {} {
   format "min %.1f  p5 %.1f  median %.1f  p95 %.1f  max %.1f ps over %d pins" \
     [lindex $all 0] [lindex $all [expr {$n / 20}]] [lindex $all [expr {$n / 2}]] \
     [lindex $all [expr {$n * 19 / 20}]] [lindex $all end] $n
+}
+
+# Registers of one clock net onto new leaf buffers, one for each square of
+# the given size
+proc square_leaves {net registers size master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set step [expr {round($size * [$block getDbUnitsPerMicron])}]
+  set squares {}
+  foreach iterm $registers {
+    lassign [pin_center $iterm] x y
+    dict lappend squares "[expr {$x / $step}] [expr {$y / $step}]" [list $iterm $x $y]
+  }
+  set buffers 0
+  dict for {square items} $squares {
+    lassign [centroid $items] x y
+    set name clkleaf_[incr ::leaf_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach item $items {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr buffers
+  }
+  return $buffers
+}
+set leaf_count 0
+
+proc clock_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+# Registers that the builder hung on a branch net, beside the next level's
+# buffers, or on a leaf that spans more than two squares, see a long wire
+# and break the clock slew limit. They get leaf buffers of their own.
+proc branch_leaves {size master_name} {
+  set block [ord::get_db_block]
+  set step [expr {double($size * [$block getDbUnitsPerMicron])}]
+  set buffers 0
+  foreach net [$block getNets] {
+    set registers [clock_registers $net]
+    if {![llength $registers]} {
+      continue
+    }
+    set branches 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && ([string match BUF* $cell] || [string match ICG* $cell])} {
+        incr branches
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $step}]
+    if {$branches || $span >= 2} {
+      incr buffers [square_leaves $net $registers $size $master_name]
+    }
+  }
+  return $buffers
+}
+
+# Leaves whose registers see more than the given clock slew at the slow
+# corner are split into smaller squares
+proc crowded_leaves {slew size master_name} {
+  estimate_parasitics -placement
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[get_property [get_pins [$inst getName]/CLK] slew_max] > $slew} {
+        dict set nets [[$inst findITerm CLK] getNet] 1
+      }
+    }
+  }
+  set buffers 0
+  foreach net [dict keys $nets] {
+    incr buffers [square_leaves $net [clock_registers $net] $size $master_name]
+  }
+  return $buffers
 }

@@ -17,9 +17,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform's clock wires are at 51 ohm/um, M5 has 19
 set_wire_rc -clock -layer M5
 
+# Clock gates at the centre of their registers, so that each gated branch
+# starts where its sinks are and the builder can balance it against the
+# free branches
+set block [ord::get_db_block]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend points [list $iterm {*}[pin_center $iterm]]
+    }
+  }
+  if {[llength $points]} {
+    lassign [centroid $points] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    incr gates
+  }
+}
+puts "clock gates moved to their registers: $gates"
+detailed_placement -max_displacement {60 60}
+
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers. Their clock pins come off the net during the build.
-set block [ord::get_db_block]
 set macro_clocks {}
 set macro_file [open $out/macro_clocks.txt w]
 foreach inst [$block getInsts] {
@@ -39,7 +63,7 @@ close $macro_file
 
 # Dummy loads stop the build (CTS-0118: no master for an SLVT inverter)
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels -apply_ndr none -dont_use_dummy_load
 write_db $out/built.odb
 
 # Each macro gets a buffer of its own beside its clock pin, driven from the
@@ -92,11 +116,14 @@ foreach {iterm root} $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-# Leaves that the tree left early are delayed to the others
 puts "clock latency after the build: [latency_spread]"
-puts "balancing target, chains, buffers: [balance_leaves 90 17 8 BUFx2_ASAP7_75t_L]"
-puts "clock latency after balancing: [latency_spread]"
+puts "leaf buffers for registers on branch nets: [branch_leaves 20 BUFx8_ASAP7_75t_L]"
 read_sdc $sdc_func
+puts "leaf buffers for crowded leaves: [crowded_leaves 40 10 BUFx8_ASAP7_75t_L]"
+puts "clock latency with those: [latency_spread]"
+read_sdc $sdc_func
+estimate_parasitics -placement
+tree_figures $out/tree.txt slow
 
 # Chains again, by clock leaf
 lassign [scan_restitch 16 $out/scan_chains.txt] flops removed branches

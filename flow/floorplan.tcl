@@ -64,7 +64,12 @@ set ram_gap [expr {2 * $row_height}]
 set ram_pitch [expr {$ram_height + $ram_gap}]
 set ram_bottom [snap [expr {($core_bottom + $core_top - 4 * $ram_pitch + $ram_gap) / 2}] $row_height]
 set ram_top [expr {$ram_bottom + 4 * $ram_pitch - $ram_gap}]
-set west_x $core_left
+# Every SRAM pin centre lies on an M5 track (x = 0.012 + 0.048 n), where the
+# router reaches it by a via without an M4 jog. The centres are 12 nm in
+# from the macro's edge, so the mirrored west column moves 32 nm off the
+# core's edge. The east column lands on the grid as it is.
+set m5_pitch 0.048
+set west_x [expr {round(1000 * ($core_left + fmod($m5_pitch - fmod($core_left + $ram_width - 0.024, $m5_pitch), $m5_pitch))) / 1000.0}]
 set east_x [snap [expr {$west_x + $ram_width + $channel}] $site_width]
 set ram_right [expr {$east_x + $ram_width}]
 foreach ram $rams {
@@ -81,7 +86,7 @@ foreach ram $rams {
 set file_width 8.36
 set file_height 28.0
 set file_pitch [expr {ceil($file_height / $row_height) * $row_height}]
-set files_x [expr {$core_right - $file_width}]
+set files_x [expr {round(1000 * floor(($core_right - $file_width) / $m5_pitch) * $m5_pitch) / 1000.0}]
 set files_bottom [snap [expr {($core_bottom + $core_top) / 2 - $file_pitch}] $row_height]
 set files {}
 foreach inst [$block getInsts] {
@@ -178,6 +183,54 @@ set strip_height [snap [expr {$ring_area / $fence_density / ($ram_right - $west_
 fence ring_stage1 $stage1 $west_x [expr {$core_top - $strip_height}] $ram_right $core_top
 fence ring_stage2 $stage2 $west_x $core_bottom $ram_right [expr {$core_bottom + $strip_height}]
 
+# Operator products
+# Left free, the placer spread one of the six multipliers around the SRAM
+# block, over 160 um. Each gets a fence of its own at the ends of the bank
+# column, two north and two south of it, and two south of the SRAM block
+# beside the ring strip, 28 um high and as wide as 55% density needs.
+set product_height 28.0
+set product_density 0.55
+set places [list \
+  0 [expr {$core_top - 1 - $product_height}] $bank_left east \
+  4 [expr {$core_top - 1 - $product_height}] $bank_left east \
+  1 [expr {$core_bottom + 1}] $bank_left east \
+  5 [expr {$core_bottom + 1}] $bank_left east \
+  2 [expr {$core_bottom + $strip_height + 1}] [expr {$bank_left - 1}] west \
+  3 [expr {$core_bottom + $strip_height + 1}] [expr {$bank_left - 1}] west]
+set edges {}
+foreach {product bottom start direction} $places {
+  set insts {}
+  foreach inst [matching u_lane.g_operator_product*] {
+    if {[regexp {^u_lane\.g_operator_product\\?\[([0-9]+)\\?\]} [$inst getName] -> index] && $index == $product} {
+      lappend insts $inst
+    }
+  }
+  set width [expr {[cell_area $insts] / $product_density / $product_height}]
+  set key "$bottom $direction"
+  set x [expr {[dict exists $edges $key] ? [dict get $edges $key] : $start}]
+  if {$direction eq "east"} {
+    set x1 [snap $x $site_width]
+    set x2 [snap [expr {$x + $width}] $site_width]
+    dict set edges $key $x2
+  } else {
+    set x2 [snap $x $site_width]
+    set x1 [snap [expr {$x - $width}] $site_width]
+    dict set edges $key $x1
+  }
+  set y1 [snap $bottom $row_height]
+  fence product_$product $insts $x1 $y1 $x2 [snap [expr {$y1 + $product_height}] $row_height]
+}
+
+# Repeater strips just north and south of the SRAM block, for the ring wires
+# that cross it. The placement stage puts one buffer a wire in each. Six rows
+# hold 288 BUFx6f at 60%.
+set repeater_height [expr {6 * $row_height}]
+set halo 2.0
+set north_bottom [snap [expr {$ram_top + $halo}] $row_height]
+set south_top [snap [expr {$ram_bottom - $halo}] $row_height]
+fence ring_north {} $west_x $north_bottom $ram_right [expr {$north_bottom + $repeater_height}]
+fence ring_south {} $west_x [expr {$south_top - $repeater_height}] $ram_right $south_top
+
 # The channel between the SRAM columns is a fence of the SRAM input drivers,
 # the cells that drive SRAM input pins and the flops behind those that are
 # inverters or buffers. Repair and hold buffers on these nets join it later.
@@ -267,7 +320,7 @@ side_pins east [concat [bus scan_out 16] \
 # Ring pins on M5 over the SRAM block, bit 0 westmost, each output straight
 # below its input
 set ring_pitch 0.144
-set ring_left [expr {($west_x + $ram_right - 287 * $ring_pitch) / 2}]
+set ring_left [expr {($core_left + $ram_right - 287 * $ring_pitch) / 2}]
 for {set bit 0} {$bit < 288} {incr bit} {
   set x [expr {$ring_left + $bit * $ring_pitch}]
   place_pin -pin_name "ring_in\[$bit\]" -layer M5 -location [list $x $die_height] -pin_size {0.024 0.1} -force_to_die_boundary

@@ -24,6 +24,49 @@ foreach inst [[lindex [[[ord::get_db_block] findRegion ring_stage1] getGroups] 0
   }
 }
 
+# Each ring wire gets a repeater in the strip north of the SRAM block and
+# another in the strip south of it, so that no stretch is longer than the
+# block itself
+set block [ord::get_db_block]
+set repeaters 0
+foreach inst [[lindex [[$block findRegion ring_stage1] getGroups] 0] getInsts] {
+  if {![string match INV* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [[$inst findITerm Y] getNet]
+  $source setDoNotTouch 0
+  set wires {}
+  set loads {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach {side master} {north BUFx6f_ASAP7_75t_L south BUFx4f_ASAP7_75t_L} {
+    set region [$block findRegion ring_$side]
+    set box [lindex [$region getBoundaries] 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ring_repeater_${side}_$repeaters]
+    set net [odb::dbNet_create $block ring_wire_${side}_$repeaters]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lappend wires $source
+    [lindex [$region getGroups] 0] addInst $buffer
+    $buffer setLocation [lindex [$inst getLocation] 0] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  foreach net [concat $wires $source] {
+    $net setDoNotTouch 1
+  }
+  incr repeaters
+}
+puts "ring repeaters: $repeaters a strip"
+global_connect
+
 # Global placement
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 write_db $out/global.odb

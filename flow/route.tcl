@@ -87,16 +87,17 @@ foreach {name box} $boxes {
 close $file
 
 # Repair on global-route parasitics
-# Case analysis hides the scan enable's fanout from repair_design. Hold is
+# The margins cover part of what extraction takes back. The ECO stage
+# finishes the repair on extracted parasitics. Case analysis hides the scan enable's fanout from repair_design. Hold is
 # repaired with scan_en low, as in the functional mode, where the scan
 # inputs are timed too, and with the delay cells freed as in the tree stage.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # Legalize, and route again what moved. Hold buffers of the ring inputs
 # stand outside the ring strips.

@@ -25,7 +25,9 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Generic synthesis, module by module
-synth -top $design -run :fine
+# Booth-encoded multipliers have half the partial products of the plain
+# array, which shortens the lane's product stages.
+synth -top $design -run :fine -booth
 synth -top $design -run fine: -noabc
 opt -purge
 

@@ -1,0 +1,134 @@
+# ECO: repair on extracted parasitics at every corner, then route what changed
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set_thread_count $threads
+set out [stage eco]
+read_db $build/route/$design.odb
+define_corners slow fast typ
+foreach lib $libs_slow {
+  read_liberty -corner slow $lib
+}
+foreach lib $libs_fast {
+  read_liberty -corner fast $lib
+}
+foreach lib [concat [kit_libs L TT] [kit_libs SL TT] $macro_libs [driver_lib TT]] {
+  read_liberty -corner typ $lib
+}
+bar_cells
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Parasitics of the routed design
+# The rules hold one process corner, so one extraction serves all three.
+# The SDC is read after the SPEF, so that the port budgets count from the
+# extracted clock arrival.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/before.spef
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $out/before.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+timing_summary $out/timing_before.txt
+report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow_before.txt
+report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold_before.txt
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
+
+# Cells as routed
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+# Fill and decap leave, so that new and resized cells find room. The hold
+# margin covers the shift between these parasitics and sign-off's, which
+# extracts afresh. Case analysis hides the scan enable's fanout from
+# repair_design, as in the earlier stages.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 5
+puts "buffers joining fences: [join_fences]"
+
+# Only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "new or resized cells: [llength $changed]"
+detailed_placement -max_displacement {40 20}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# Fill again, then route
+set fill {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {![design_is_routed]} {
+  write_db $out/failed.odb
+  error "detailed routing left unrouted nets; see $out/drc.rpt"
+}
+set file [open $out/violations.txt w]
+puts $file "router violations: $violations"
+close $file
+write_db $out/$design.odb
+
+# Timing after the ECO, extracted afresh
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/after.spef
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $out/after.spef
+}
+read_sdc $sdc_func
+timing_summary $out/timing.txt
+report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
+report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
