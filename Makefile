@@ -25,6 +25,7 @@ pdn: $(BUILD)/pdn/smg_tile.odb
 place: $(BUILD)/place/smg_tile.odb
 cts: $(BUILD)/cts/smg_tile.odb
 route: $(BUILD)/route/smg_tile.odb
+eco: $(BUILD)/eco/smg_tile.odb
 finish: $(BUILD)/finish/smg_tile.odb
 
 # A stage runs again when the content of its inputs changes. Its key holds
@@ -51,7 +52,7 @@ $(BUILD)/pdn/key: flow/pdn.tcl $(SETTINGS) $(BUILD)/floorplan/smg_tile.odb FORCE
 $(BUILD)/pdn/smg_tile.odb: $(BUILD)/pdn/key
 	$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log
 
-$(BUILD)/place/key: flow/place.tcl flow/scan.tcl $(SETTINGS) $(SDC) $(BUILD)/pdn/smg_tile.odb FORCE
+$(BUILD)/place/key: flow/place.tcl flow/scan.tcl flow/ring.tcl $(SETTINGS) $(SDC) $(BUILD)/pdn/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/place/smg_tile.odb: $(BUILD)/place/key
 	$(OPENROAD) flow/place.tcl > $(@D)/place.log
@@ -66,7 +67,12 @@ $(BUILD)/route/key: flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/
 $(BUILD)/route/smg_tile.odb: $(BUILD)/route/key
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log
 
-$(BUILD)/finish/key: flow/finish.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/route/smg_tile.odb FORCE
+$(BUILD)/eco/key: flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/route/smg_tile.odb FORCE
+	$(key)
+$(BUILD)/eco/smg_tile.odb: $(BUILD)/eco/key
+	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log
+
+$(BUILD)/finish/key: flow/finish.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/eco/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/finish/smg_tile.odb: $(BUILD)/finish/key
 	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log
@@ -75,7 +81,7 @@ $(BUILD)/finish/smg_tile.odb: $(BUILD)/finish/key
 # that match nothing, illegal macros and unconnected supply pins
 ci-flow: $(BUILD)/ci/smg_tile.odb
 
-$(BUILD)/ci/key: flow/ci.tcl flow/scan.tcl $(SETTINGS) $(SDC) $(BUILD)/pdn/smg_tile.odb FORCE
+$(BUILD)/ci/key: flow/ci.tcl flow/scan.tcl flow/ring.tcl $(SETTINGS) $(SDC) $(BUILD)/pdn/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/ci/smg_tile.odb: $(BUILD)/ci/key
 	$(OPENROAD) flow/ci.tcl > $(@D)/ci.log

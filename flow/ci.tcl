@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] ring.tcl]
 set_thread_count $threads
 set out [stage ci]
 read_db $build/pdn/$design.odb
@@ -15,6 +16,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 scan_swap
+ring_repeaters
 global_connect
 global_placement -density 0.70 -pad_left 1 -pad_right 1
 scan_stitch 16 $out/scan_chains.txt

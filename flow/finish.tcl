@@ -1,29 +1,11 @@
-# Finish: fill, netlists, DEF, parasitics, timing views and GDS
+# Finish: fill, netlists, DEF, parasitics and GDS
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 set_thread_count $threads
 set out [stage finish]
-set script [file normalize [info script]]
 
-# Timing view of one corner
-# With both corners loaded, write_timing_model gives the fast view the slow
-# clock-to-output, so the stage below runs this part once for each corner,
-# each in a session of its own.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  read_db $out/$design.odb
-  foreach lib [set libs_$corner] {
-    read_liberty $lib
-  }
-  read_spef $out/$design.spef
-  set ::clock_tree_built 1
-  read_sdc $out/views.sdc
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-  exit
-}
-
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 read_libraries
 
 # Fill
@@ -34,14 +16,13 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-# Database, netlists, DEF and abstract
+# Database, netlists and DEF
 # extract_parasitics drops the router's patches, so everything that carries
 # wires is written ahead of it.
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out/$design.v
 write_verilog -include_pwr_gnd $out/$design.pg.v
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
 # Parasitics
 # The extraction rules hold a single process corner, so one SPEF serves
@@ -62,24 +43,6 @@ timing_summary $out/timing.txt
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
 report_design_area
-
-# Timing views
-# The port drivers stay out of the views, because the block's user gives
-# its own. Left in, the clock port's driver adds about 25 ps to every arc.
-set source [open $sdc_func]
-set views [open $out/views.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
-    puts $views $line
-  }
-}
-close $source
-close $views
-foreach corner {slow fast} {
-  set ::env(VIEW_CORNER) $corner
-  exec openroad -no_init -no_splash -threads $threads -exit $script >& $out/views_$corner.log
-}
-unset ::env(VIEW_CORNER)
 
 # GDS
 set lefs [concat $tech_lef $cell_lefs $macro_lefs]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] ring.tcl]
 set_thread_count $threads
 set out [stage place]
 read_db $build/pdn/$design.odb
@@ -15,56 +16,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "scan flops: [scan_swap]"
 global_connect
 
-# The ring's wires over the SRAM block have no room for buffers, so a strong
-# inverter drives each of them
-foreach inst [[lindex [[[ord::get_db_block] findRegion ring_stage1] getGroups] 0] getInsts] {
-  if {[string match INV* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
-  }
-}
-
-# Each ring wire gets a repeater in the strip north of the SRAM block and
-# another in the strip south of it, so that no stretch is longer than the
-# block itself
-set block [ord::get_db_block]
-set repeaters 0
-foreach inst [[lindex [[$block findRegion ring_stage1] getGroups] 0] getInsts] {
-  if {![string match INV* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set source [[$inst findITerm Y] getNet]
-  $source setDoNotTouch 0
-  set wires {}
-  set loads {}
-  foreach iterm [$source getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach {side master} {north BUFx6f_ASAP7_75t_L south BUFx4f_ASAP7_75t_L} {
-    set region [$block findRegion ring_$side]
-    set box [lindex [$region getBoundaries] 0]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ring_repeater_${side}_$repeaters]
-    set net [odb::dbNet_create $block ring_wire_${side}_$repeaters]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    lappend wires $source
-    [lindex [$region getGroups] 0] addInst $buffer
-    $buffer setLocation [lindex [$inst getLocation] 0] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set source $net
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $source
-  }
-  foreach net [concat $wires $source] {
-    $net setDoNotTouch 1
-  }
-  incr repeaters
-}
-puts "ring repeaters: $repeaters a strip"
+# Ring wire drivers and repeaters
+puts "ring repeaters: [ring_repeaters] a strip"
 global_connect
 
 # Global placement
