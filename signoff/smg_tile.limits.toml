@@ -60,3 +60,8 @@ max = 15
 figure = "bench_ring_latency_cycles"
 min = 2
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+min = 27077
+max = 27078
