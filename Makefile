@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: synth floorplan pdn place cts route finish signoff ci-flow check-floorplan check-floorplan-fault clean FORCE
+.PHONY: synth floorplan pdn place cts route finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -27,6 +27,7 @@ cts: $(BUILD)/cts/smg_tile.odb
 route: $(BUILD)/route/smg_tile.odb
 eco: $(BUILD)/eco/smg_tile.odb
 finish: $(BUILD)/finish/smg_tile.odb
+views: $(BUILD)/views/readback.txt
 
 # A stage runs again when the content of its inputs changes. Its key holds
 # one hash over the files listed, the previous checkpoint among them, and is
@@ -76,6 +77,31 @@ $(BUILD)/finish/key: flow/finish.tcl flow/gds.py flow/routed_image.tcl flow/repo
 	$(key)
 $(BUILD)/finish/smg_tile.odb: $(BUILD)/finish/key
 	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log
+
+# Hand-off views of the final database, read back at every corner. A trial
+# on a placed database copied into $(BUILD)/finish, with make -o on that
+# file, needs VIEWS_ESTIMATE=1 to take the SPEF from the placement estimate.
+$(BUILD)/finish/smg_tile.gds: $(BUILD)/finish/smg_tile.odb
+
+$(BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(BUILD)/finish/smg_tile.odb $(BUILD)/finish/smg_tile.gds FORCE
+	$(key)
+$(BUILD)/views/readback.txt: $(BUILD)/views/key
+	$(OPENROAD) flow/views.tcl > $(@D)/views.log
+	$(OPENROAD) flow/views_check.tcl > $(@D)/check.log
+
+# The read-back once more on a copy of the views with the SS Liberty cut
+# short, where it must fail
+views-fault: $(BUILD)/views/readback.txt
+	@rm -rf $(BUILD)/fault/views
+	@mkdir -p $(BUILD)/fault/views
+	@for file in $(BUILD)/views/*; do \
+	  case $$(basename $$file) in check|readback.txt|*.log) ;; *) ln -s $$(realpath $$file) $(BUILD)/fault/views/ ;; esac; \
+	done
+	@rm $(BUILD)/fault/views/smg_tile_ss.lib
+	@head -c $$(($$(stat -c %s $(BUILD)/views/smg_tile_ss.lib) / 2)) $(BUILD)/views/smg_tile_ss.lib > $(BUILD)/fault/views/smg_tile_ss.lib
+	@if VIEWS_DIR=$(BUILD)/fault/views $(OPENROAD) flow/views_check.tcl > $(BUILD)/fault/views_check.log 2>&1; then \
+	  echo "views check passed a truncated Liberty"; exit 1; \
+	else grep -h "VIEWS FAIL smg_tile_ss.lib" $(BUILD)/fault/views_check.log; fi
 
 # Through global placement, failing on unconstrained endpoints, SDC names
 # that match nothing, illegal macros and unconnected supply pins
@@ -144,9 +170,10 @@ early: $(BUILD)/ci/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/smg_tile.odb --out $(BUILD)/signoff-early
 
 # Every stage from a clean checkout to GDS, the whole sign-off in both modes,
-# and our own checks. Not part of CI: it takes about two hours.
+# the hand-off views, and our own checks. Not part of CI: it takes about two hours.
 signoff: $(BUILD)/finish/smg_tile.odb
 	-signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1
+	$(MAKE) views views-fault
 	$(MAKE) xcheck scan-sim scan-sim-fault
 	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb
 	tail -1 $(BUILD)/signoff.log

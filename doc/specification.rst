@@ -201,17 +201,21 @@ flip-flop is a scan flip-flop in one of 16 chains, stitched by location
 after placement.
 
 The clock tree is built from ``clk`` on the west edge with BUFx4 to BUFx12
-buffers, its wires estimated on M5. The tree builder balances each clock
-gate's branch on its own, which leaves the register leaves up to about
-140 ps apart at the slow corner, so every leaf that is earlier than the
-90th percentile gets a chain of BUFx2 delays ahead of its leaf buffer. Each
-SRAM clock pin (25 fF) has a BUFx12 of its own beside the macro, driven from
-the level above the nearest register leaf. The chains are then stitched
-again in the order of clock branch, leaf and location, and cut into 16
-chains of equal length, so that few scan links cross between leaves.
+buffers, its wires estimated on M5. Before the build each clock gate is
+moved to the centre of its registers, and the builder balances the gated
+branches against the free ones with its own delay buffers, so no delay
+chains are added afterwards. Registers that the builder leaves on a branch
+net, or on a leaf whose registers lie more than 40 um apart, get leaf
+buffers of their own, one for each 20 um square, and a leaf whose
+registers still see more than 40 ps of clock slew at the slow corner is
+split again into 10 um squares. Each SRAM clock pin (25 fF) has a BUFx12 of
+its own beside the macro, driven from the level above the nearest register
+leaf. The chains are then stitched again in the order of clock branch,
+leaf and location, and cut into 16 chains of equal length, so that few scan
+links cross between leaves.
 
 Every input arrives at the mean clock latency with no minimum delay, and
-5% OCV on a latency of about 500 ps leaves each input register about 100 ps
+5% OCV on a latency of about 460 ps leaves each input register about 100 ps
 short of hold at the slow corner. That hold is repaired with the HB delay
 cells, which stand just outside the ring strips for the ring inputs.
 
