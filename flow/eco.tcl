@@ -53,11 +53,22 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
 puts "buffers joining fences: [join_fences]"
+
+# Gate clones would belong to no fence, so repair makes none. Hold buffers
+# of the ring inputs stand outside the ring strips, as in the earlier stages.
+foreach name {ring_stage1 ring_stage2} {
+  set group [lindex [[$block findRegion $name] getGroups] 0]
+  foreach inst [$group getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+      $group removeInst $inst
+    }
+  }
+}
 
 # Only new and resized cells move
 set changed {}
@@ -72,7 +83,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "new or resized cells: [llength $changed]"
-detailed_placement -max_displacement {40 20}
+if {[catch {detailed_placement -max_displacement {60 40}} message]} {
+  write_db $out/failed.odb
+  error $message
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
