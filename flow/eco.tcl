@@ -4,6 +4,27 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 set_thread_count $threads
 set out [stage eco]
+set script [file normalize [info script]]
+
+# Parasitics of the routed design, from a session of their own, because
+# extract_parasitics drops the router's patches and the router would then
+# find every patched net broken. The rules hold one process corner, so one
+# extraction serves all three.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+proc extract {odb spef} {
+  set ::env(ECO_EXTRACT) $odb
+  set ::env(ECO_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::threads -exit $::script >& $spef.log
+  unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
+}
+
+extract $build/route/$design.odb $out/before.spef
 read_db $build/route/$design.odb
 define_corners slow fast typ
 foreach lib $libs_slow {
@@ -19,13 +40,8 @@ bar_cells
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Parasitics of the routed design
-# The rules hold one process corner, so one extraction serves all three.
 # The SDC is read after the SPEF, so that the port budgets count from the
 # extracted clock arrival.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/before.spef
 foreach corner {slow fast typ} {
   read_spef -corner $corner $out/before.spef
 }
@@ -136,6 +152,7 @@ close $file
 write_db $out/$design.odb
 
 # Timing after the ECO, extracted afresh
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/after.spef
 foreach corner {slow fast typ} {
