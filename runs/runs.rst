@@ -71,6 +71,60 @@ bench's figures are in the second table.
      - 0 router markers, 52 deck markers
      - 12,438 (90,495 cells)
      - First full pass to GDS
+   * - closure placement, first full pass flow
+     - detailed placement
+     - -94.3
+     - -1,282
+     - 11.3
+     - estimate only
+     -
+     - 15,048 (design area)
+     - Closure, placement
+   * - closure placement, Booth, no product fences
+     - detailed placement
+     - 0.1
+     - 0.0
+     - 11.5
+     - estimate only
+     -
+     - 15,278 (design area)
+     - Closure, placement
+   * - closure placement, Booth and product fences
+     - detailed placement
+     - 0.0
+     - 0.0
+     - 12.0
+     - estimate only
+     -
+     - 15,172 (design area)
+     - Closure, placement
+   * - clock-tree trials v0 to v6
+     - tree build only
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure, clock tree
+   * - closure ECO, first and second try (development run)
+     - ECO stage, stopped in legalization, then in detailed routing
+     - -159.6 before the ECO
+     - -941.8 before the ECO
+     - -8.4 before the ECO
+     - 0
+     -
+     -
+     - Closure, ECO stage: two stopped runs
+   * - release run (commit 5888662, ECO and after)
+     - detailed route, ECO, finish, full sign-off, views
+     - -129.3 (sign-off)
+     - -745.7 (sign-off)
+     - +15.9 (SS), +8.4 (FF)
+     - 0
+     - 0 router markers, 24 deck markers
+     - 12,539 (90,593 cells)
+     - Closure, release run
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +134,10 @@ bench's figures are in the second table.
      - Value
      - Limit
    * - workload (two 64-plane bricks)
+     - updates_per_kcycle
+     - 703
+     - at least 700
+   * - workload on the final routed netlist (release run, gate simulation)
      - updates_per_kcycle
      - 703
      - at least 700

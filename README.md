@@ -12,17 +12,30 @@ passes north to south through two register stages.
 
 <img src="doc/images/routed.png" width="260" alt="Routed smg_tile, metal M3 to M9: dense M5 over the SRAM block on the west, M8 and M9 power straps across the block, pins on all four edges">
 
-The picture is the routed block of the run recorded as "First full pass to
-GDS" in `runs/`, with metal from M3 up. The pink M5 on the west runs over
-the SRAM block, where the ring's wires and the SRAM pin connections cross,
-and the M8 and M9 straps over the whole block are its power pins. The
-stream pins are on the west and east edges and the ring pins on the north
-and south.
+The picture is the routed block of the release run (run record "Closure,
+release run" in `runs/`), with metal from M3 up. The M5 on the west runs
+over the SRAM block, where the ring's wires and the SRAM pin connections
+cross, and the M8 and M9 straps over the whole block are its power pins.
+The stream pins are on the west and east edges and the ring pins on the
+north and south.
 
-**The design is not signed off.** It has been taken through every stage to
-a routed GDS once, and the whole sign-off has run on it in both modes. The
-checks that fail are listed with their figures in `signoff/pending`. The
-design is flat, so there is no hierarchy to time flat.
+**The design is not signed off, and release 1.0 has not been made.** The
+release run, `make signoff` from a clean checkout at eight threads (run
+record "Closure, release run"), passed 27 checks and failed four: setup,
+slew and capacitance, port skew and one DRC rule. Hold at every corner,
+clock slew, equivalence, LVS, routing, power and IR drop pass. The rows
+still open in `signoff/pending` are:
+
+| Row | Figure | Attempts |
+|---|---|---|
+| setup at SS | -129.3 ps, 47 of 23,392 endpoints, from the lane's alpha product to the update register | 2 |
+| slew | 11 pins over 320 ps at SS (worst 397 ps), 6 at TT, 28 at FF | 2 |
+| capacitance | one pin at 24.75 fF against 23.04 fF | 1 |
+| port registers against the mean clock arrival | up to 72 ps against 47 ps (14 of 1,150) | 2 |
+| DRC M4.W.5 | 24 markers at the partial-sum SRAMs' M4 pins | 2 |
+
+No row has had three attempts, so closure goes on and the release waits
+for it. The design is flat, so there is no hierarchy to time flat.
 
 ## RTL freeze and outline
 
@@ -40,40 +53,41 @@ of cells and macros at 52% utilization, with the height 1.6 times the width:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps, SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | worst setup slack -113.5 ps at SS after extraction (182 of 23,392 endpoints) | first full pass, sign-off |
-| Hold | met at FF and SS, 8 ps uncertainty | -27.3 ps at SS, -16.1 ps at TT, -14.9 ps at FF after extraction (24, 6 and 23 endpoints) | first full pass, sign-off |
-| Throughput | at least 0.70 interior updates per cycle | 703 per thousand cycles over two 64-plane bricks | bench, workload run |
+| Clock | 941 ps, SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | worst setup slack -129.3 ps at SS after extraction (47 of 23,392 endpoints, 0.75 ns in all) | release run, sign-off |
+| Hold | met at FF and SS, 8 ps uncertainty | met at SS, TT and FF in both modes | release run, sign-off |
+| Throughput | at least 0.70 interior updates per cycle | 703 per thousand cycles over two 64-plane bricks, on the RTL and on the final routed netlist | bench, workload run; sign-off gate simulation of the release run |
 | Direction beat to update beat | at most 15 cycles | 14 | bench, workload run |
 | Ring latency | exactly 2 cycles | 2 | bench, every run |
-| Cells | about 50,000 placed (estimate) | 79,922 synthesized, 90,495 placed | first full pass, sign-off |
-| Outline | 1.6 times taller than wide, 52% starting utilization | 130.090 x 208.144 um die (1.600), 52.1% at the floorplan, 60.0% after routing | first full pass, sign-off |
-| SLVT share | at most 28% of cells | 2.5% (2,269 of 90,495 cells) | first full pass, `scripts/check_targets.tcl` |
-| Static IR drop | within 3% per rail | 2.95% (20.7 mV) at 109.6 mW on the workload | first full pass, sign-off |
-| Routing layers | M1 to M7 for signals | M2 to M7, no signal above M7 | first full pass, sign-off |
-| Clock at the port registers | within 47 ps of the mean arrival (sign-off) | up to 121 ps at SS (129 of 1,152 port registers over) | first full pass, sign-off |
+| Cells | about 50,000 placed (estimate) | 78,809 synthesized, 90,593 placed (clock tree, repair and hold buffers included) | release run, sign-off |
+| Outline | 1.6 times taller than wide, 52% starting utilization | 130.090 x 208.144 um die (1.600), 52.1% at the floorplan, 61% after the ECO | release run |
+| SLVT share | at most 28% of cells | 2.6% (2,378 of 90,593 cells) | release run, `scripts/check_targets.tcl` |
+| Static IR drop | within 3% per rail | 2.97% on VSS, 2.89% on VDD, at 113.2 mW on the workload | release run, sign-off |
+| Routing layers | M1 to M7 for signals | M2 to M7, no signal above M7 | release run, sign-off |
+| Clock at the port registers | within 47 ps of the mean arrival (sign-off) | up to 72 ps at SS (14 of 1,150 port registers over) | release run, sign-off |
+| Clock slew | at most 60 ps at TT (sign-off) | met | release run, sign-off |
 
 Timing on paths through the SRAMs rests on the kit's typical-only,
 abstract SRAM views (derated by 10% at every corner), so those figures are
 estimates. Clock skew and insertion delay at the registers and at the port
-registers are measured by `signoff`'s clocks check (figures
-`clock_latency_ns`, `clock_skew_ns` and `port_skew_ns`), and the clock-tree
-stage prints the latency spread of every register and macro clock pin, so
-no own script repeats them.
+registers are measured by `signoff`'s clocks check, and the clock-tree stage
+writes the insertion delay of all registers, the port registers and the
+SRAM clock pins (`build/smg_tile/cts/tree.txt`), so no own script repeats
+them. In the release run the tree stage read 411.5 / 460.0 / 510.5 ps
+(minimum, median, maximum) at SS, with placement estimates.
 
-The figures come from commit fd05a97 (flow) at eight threads and the bench
-runs of the frozen RTL. The full `signoff` run passed 25 checks and failed
-four, each listed in `signoff/pending` with its figure:
+The figures come from commit 5888662 at eight threads and the bench runs of
+the frozen RTL:
 
 | Closed | Open |
 |---|---|
-| bench, 12 runs, and gate simulation of the synthesized and final netlists (`signoff` bench, gatesim) | setup at SS: -113.5 ps in one lane multiplier (`signoff` slack) |
-| coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 caught | hold at every corner: -27.3 ps at worst (`signoff` slack) |
-| equivalence of the final netlist with synthesis and with the RTL | port registers up to 121 ps from the mean clock arrival, and clock slew of 73.5 ps at TT on 21 pins (`signoff` clocks) |
-| structure, crossings, constraints, exceptions, corners, parasitics | slew over 320 ps on 167 pins at the register-file read selects and the ring wires (`signoff` electrical) |
-| placement, macros, power grid, routing (no router marker), LVS | 52 DRC markers at the SRAMs' M4 pins (`signoff` drc) |
-| power (109.6 mW on the workload) and static IR drop (2.95%, within 3%) | capture mode of the scan chains is not simulated |
-| scan shift through all 16 chains on the final netlist (`make scan-sim`) | throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
-| four-state reset check, floorplan check, targets check (aspect, SLVT share, banks and ring stages in their fences, no multicycle path) | |
+| bench, 12 runs, and gate simulation of the synthesized and final netlists (`signoff` bench, gatesim) | setup at SS: -129.3 ps from the lane's alpha product to the update register (`signoff` slack) |
+| coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 caught, the survivor shown harmless by a bench check on every run | slew over 320 ps on 11 pins at SS and 28 at FF, and one pin over its capacitance limit (`signoff` electrical) |
+| equivalence of the final netlist with synthesis and with the RTL | port registers up to 72 ps from the mean clock arrival (`signoff` clocks) |
+| hold at SS, TT and FF, and clock slew at TT (`signoff` slack, clocks) | 24 DRC markers of rule M4.W.5 at the partial-sum SRAMs' pins (`signoff` drc) |
+| structure, crossings, constraints, exceptions, corners, parasitics | clock insertion of about 460 ps at SS, against about 300 ps aimed at |
+| placement, macros, power grid, routing (no router marker), LVS, M4.S.2 at the plane-buffer SRAMs | capture mode of the scan chains is not simulated |
+| power and static IR drop (2.97%, within 3%) | throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
+| targets check (aspect, SLVT share, banks and ring stages in their fences, no multicycle path) and floorplan check on the final database | |
 
 ## Use
 
@@ -86,10 +100,12 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make -j3 ci` | the test command: model tests, the four-state reset check, `signoff` on the sources (lock, design, bench, coverage, mutants), the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement with repair, into `build/smg_tile/` |
-| `make cts` | the clock tree, leaf balancing, the scan chains stitched again, hold and setup repair |
+| `make cts` | the clock tree, leaf buffers, the scan chains stitched again, hold and setup repair |
 | `make route` | global routing, repair on its parasitics, fill and detailed routing |
-| `make finish` | the final database, netlists, DEF, SPEF, abstract LEF, Liberty per corner, GDS and the picture |
-| `make signoff` | every stage from a clean checkout to GDS, the whole `signoff` run in both modes, and our own checks; about two hours on eight threads, outside CI |
+| `make eco` | extraction of the routed design, repair of setup, hold, slew and capacitance at SS, TT and FF, and incremental routing |
+| `make finish` | the final database, netlists, DEF, SPEF, GDS and the picture |
+| `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
+| `make signoff` | every stage from a clean checkout to GDS, the whole `signoff` run in both modes, the views and our own checks; about three hours on eight threads, outside CI |
 
 Each stage keeps a checkpoint and runs again only when the content of its
 inputs changes. The figures come from eight threads (`THREADS=8`, the
