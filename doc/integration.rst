@@ -345,10 +345,10 @@ Check                              What it holds                                
                                    LVS, power, IR drop, slack, clocks, electrical, DRC
 bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
                                    every cycle
-own checks of ``make signoff``     four-state reset check, scan shift through all 16    targets and floorplan checks pass on the release database; see the run record "Closure, release run" for the rest
+own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (run record "Closure, release run")
                                    chains, targets and floorplan checks, each also on
                                    its planted fault
-view read-back (``make views``)    views against the database, black box against flat   see the run record "Closure, release run"
+view read-back (``make views``)    views against the database, black box against flat   passes; differences in the run record "Hand-off views, read back on the release database"
                                    timing, and ``make views-fault``, where a halved SS
                                    Liberty must fail
 =================================  ===================================================  ======

@@ -101,9 +101,20 @@ four starts, the same as on the RTL.
 Own checks and views
 --------------------
 
-The targets check and the floorplan check passed on the final database
-(SLVT share 2.6%, utilization 60.4%, 16 chains of 707 or 708 flip-flops, all
-11,313 scan flip-flops in chains).
+Inside ``make signoff``: the views were written and read back (run record
+"Hand-off views, read back on the release database"), and ``views-fault``
+failed on its halved Liberty as it must. The four-state reset check passed
+(``XCHECK PASS: 246 cycles with every control output known``), the scan
+shift simulation passed through all 16 chains (``SCAN PASS 16 chains, 11313
+flops, 836 shift cycles``), and its planted fault failed chain 5. The
+targets check and the floorplan check passed on the final database (SLVT
+share 2.6%, utilization 60.4%, 15 chains of 707 flip-flops and one of 708),
+and their planted faults ran last. ``make signoff`` then ends with an error,
+because the sign-off verdict is FAIL.
+
+A second sign-off run with ``--record`` on the same build wrote the
+figures into ``runs/signoff.csv``; it gave the same 25 passes and four
+failures, with the record check not applicable.
 
 Next
 ----

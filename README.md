@@ -21,8 +21,9 @@ north and south.
 
 **The design is not signed off, and release 1.0 has not been made.** The
 release run, `make signoff` from a clean checkout at eight threads (run
-record "Closure, release run"), passed 27 checks and failed four: setup,
-slew and capacitance, port skew and one DRC rule. Hold at every corner,
+record "Closure, release run", restarted once at its ECO stage), passed 25
+checks and failed four: setup, slew and capacitance, port skew and one DRC
+rule, besides the record of figures, which it then wrote anew. Hold at every corner,
 clock slew, equivalence, LVS, routing, power and IR drop pass. The rows
 still open in `signoff/pending` are:
 
@@ -87,7 +88,7 @@ the frozen RTL:
 | structure, crossings, constraints, exceptions, corners, parasitics | clock insertion of about 460 ps at SS, against about 300 ps aimed at |
 | placement, macros, power grid, routing (no router marker), LVS, M4.S.2 at the plane-buffer SRAMs | capture mode of the scan chains is not simulated |
 | power and static IR drop (2.97%, within 3%) | throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
-| targets check (aspect, SLVT share, banks and ring stages in their fences, no multicycle path) and floorplan check on the final database | |
+| four-state reset check, scan shift through all 16 chains, targets and floorplan checks on the final database, and the views' read-back, each also failing on its planted fault | |
 
 ## Use
 
