@@ -72,8 +72,10 @@ and lists the two slacks of every port at every corner (setup and hold at
 the inputs, maximum and minimum clock-to-output at the outputs). The
 differences between black box and flat timing are listed in the read-back
 record. The timing model carries no derates, so under the SDC's derates its
-input checks read optimistic, by up to 35 ps for setup and 45 ps for hold at
-SS on a trial database with placement parasitics.
+input checks read optimistic, by up to 28 ps for setup and 56 ps for hold at
+SS on the release database (run record "Hand-off views, read back on the
+release database"). A top should apply its own derates to the tile's arcs or
+time the tile flat from the netlist and SPEF.
 
 Pins
 ----
