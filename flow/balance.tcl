@@ -134,3 +134,53 @@ proc crowded_leaves {slew size master_name} {
   }
   return $buffers
 }
+
+# Port registers that arrive more than the limit after the mean at the slow
+# corner move up their branch, onto the input net of their leaf buffer, and
+# so stay behind the same clock gate. A long gated branch, such as the
+# stream input's skid buffer along the west edge, otherwise puts its port
+# registers 70 ps late after routing, where signoff allows 47 ps.
+proc early_port_leaves {limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set ports [port_registers]
+  set all {}
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    lappend all $arrival
+    if {[dict exists $ports [string map {\\ {}} [$inst getName]]]} {
+      lappend candidates [list $inst $arrival]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set moved 0
+  foreach candidate $candidates {
+    lassign $candidate inst arrival
+    if {$arrival - $mean <= $limit} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set buffer NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm A] getNet]
+    incr moved
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  return $moved
+}

@@ -122,6 +122,10 @@ read_sdc $sdc_func
 puts "leaf buffers for crowded leaves: [crowded_leaves 40 10 BUFx8_ASAP7_75t_L]"
 puts "clock latency with those: [latency_spread]"
 read_sdc $sdc_func
+foreach pass {1 2} {
+  puts "late port registers moved up a level: [early_port_leaves 15]"
+  read_sdc $sdc_func
+}
 estimate_parasitics -placement
 tree_figures $out/tree.txt slow
 
