@@ -24,8 +24,45 @@ proc extract {odb spef} {
   unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
 }
 
-extract $build/route/$design.odb $out/before.spef
-read_db $build/route/$design.odb
+# Total capacitance of every net in a SPEF, by the database's net names
+proc spef_caps {path} {
+  set file [open $path r]
+  set names {}
+  set caps {}
+  set mapping 0
+  while {[gets $file line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set fields [split $line " "]
+      dict set caps [dict get $names [lindex $fields 1]] [lindex $fields 2]
+    } elseif {$line eq "*NAME_MAP"} {
+      set mapping 1
+    } elseif {$mapping && [string match {\**} $line]} {
+      set fields [split $line " "]
+      if {[llength $fields] == 2} {
+        dict set names [lindex $fields 0] [string map {\\. . \\/ /} [lindex $fields 1]]
+      } else {
+        set mapping 0
+      }
+    } elseif {$mapping && $line ne ""} {
+      set mapping 0
+    }
+  }
+  close $file
+  return $caps
+}
+
+# Two rounds. The second repairs what the first one's routing broke, mostly
+# nets that incremental routing took round a crowded region.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set input $build/route/$design.odb
+  set tag round1
+} else {
+  set input $out/round1.odb
+  set tag round2
+}
+extract $input $out/${tag}_before.spef
+read_db $input
 define_corners slow fast typ
 foreach lib $libs_slow {
   read_liberty -corner slow $lib
@@ -43,14 +80,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The SDC is read after the SPEF, so that the port budgets count from the
 # extracted clock arrival.
 foreach corner {slow fast typ} {
-  read_spef -corner $corner $out/before.spef
+  read_spef -corner $corner $out/${tag}_before.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
-timing_summary $out/timing_before.txt
-report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow_before.txt
-report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold_before.txt
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.txt
+timing_summary $out/${tag}_timing_before.txt
+report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/${tag}_paths_slow_before.txt
+report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/${tag}_paths_hold_before.txt
+report_check_types -max_slew -max_capacitance -violators > $out/${tag}_electrical_before.txt
 
 # Cells as routed
 set block [ord::get_db_block]
@@ -126,7 +163,40 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "nets rerouted: [dict size $touched]"
+puts "nets rerouted for new or resized cells: [dict size $touched]"
+
+# Detours: a net with more wire capacitance than 0.25 fF/um over twice its
+# pins' half perimeter plus 20 um is routed again
+set micron [$block getDbUnitsPerMicron]
+set detours 0
+dict for {name capacitance} [spef_caps $out/${tag}_before.spef] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $touched $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set perimeter [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+  if {$capacitance * 1000 > 0.25 * (2 * $perimeter + 20)} {
+    odb::dbWire_destroy $wire
+    incr detours
+  }
+}
+puts "detoured nets rerouted: $detours"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # Fill again, then route
@@ -146,9 +216,15 @@ if {![design_is_routed]} {
   write_db $out/failed.odb
   error "detailed routing left unrouted nets; see $out/drc.rpt"
 }
-set file [open $out/violations.txt w]
+set file [open $out/${tag}_violations.txt w]
 puts $file "router violations: $violations"
 close $file
+if {$round == 1} {
+  write_db $out/round1.odb
+  set ::env(ECO_ROUND) 2
+  exec openroad -no_init -no_splash -threads $threads -exit $script >& $out/round2.log
+  exit
+}
 write_db $out/$design.odb
 
 # Timing after the ECO, extracted afresh
