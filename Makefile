@@ -170,13 +170,18 @@ early: $(BUILD)/ci/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/smg_tile.odb --out $(BUILD)/signoff-early
 
 # Every stage from a clean checkout to GDS, the whole sign-off in both modes,
-# the hand-off views, and our own checks. Not part of CI: it takes about two hours.
+# the hand-off views, and our own checks. Not part of CI: it takes about
+# three and a half hours. The sign-off run goes on beside the views and our
+# own checks, and every one of them runs even when another fails.
 signoff: $(BUILD)/finish/smg_tile.odb
-	-signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1
-	$(MAKE) views views-fault
-	$(MAKE) xcheck scan-sim scan-sim-fault
-	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb
-	tail -1 $(BUILD)/signoff.log
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & run=$$!; \
+	status=0; \
+	$(MAKE) views views-fault || status=1; \
+	$(MAKE) xcheck scan-sim scan-sim-fault || status=1; \
+	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb || status=1; \
+	wait $$run; \
+	tail -1 $(BUILD)/signoff.log; \
+	if [ $$status != 0 ]; then echo "an own check failed"; exit 1; fi; \
 	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(BUILD)/signoff.log)
 
 clean:
