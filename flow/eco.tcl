@@ -106,10 +106,17 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
+# The second round only sizes for setup. Rebuffering reads the global
+# route of each net, which the first round's routing can leave incomplete
+# (RSZ-0074: found route to 1 pins, expected 2).
+set setup_options {-setup_margin 5 -skip_gate_cloning}
+if {$round > 1} {
+  lappend setup_options -skip_buffering
+}
+repair_timing -setup {*}$setup_options
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 15
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
+repair_timing -setup {*}$setup_options
 puts "buffers joining fences: [join_fences]"
 
 # Gate clones would belong to no fence, so repair makes none. Hold buffers
@@ -222,8 +229,10 @@ close $file
 if {$round == 1} {
   write_db $out/round1.odb
   set ::env(ECO_ROUND) 2
-  exec openroad -no_init -no_splash -threads $threads -exit $script >& $out/round2.log
-  exit
+  if {![catch {exec openroad -no_init -no_splash -threads $threads -exit $script >& $out/round2.log}]} {
+    exit
+  }
+  puts "second round failed, see $out/round2.log; the first round's database goes on"
 }
 write_db $out/$design.odb
 
