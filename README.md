@@ -103,10 +103,10 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid and placement with repair, into `build/smg_tile/` |
 | `make cts` | the clock tree, leaf buffers, the scan chains stitched again, hold and setup repair |
 | `make route` | global routing, repair on its parasitics, fill and detailed routing |
-| `make eco` | extraction of the routed design, repair of setup, hold, slew and capacitance at SS, TT and FF, and incremental routing |
-| `make finish` | the final database, netlists, DEF, SPEF, GDS and the picture |
+| `make eco` | two rounds of extraction, repair of setup, hold, slew and capacitance at SS, TT and FF, and incremental routing of the changed and detoured nets |
+| `make finish` | stubs on unloaded SRAM pins, the final database, netlists, DEF, SPEF, GDS and the picture |
 | `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
-| `make signoff` | every stage from a clean checkout to GDS, the whole `signoff` run in both modes, the views and our own checks; about three hours on eight threads, outside CI |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff` run in both modes beside the views and our own checks; about four hours on twelve threads, outside CI |
 
 Each stage keeps a checkpoint and runs again only when the content of its
 inputs changes. The figures come from eight threads (`THREADS=8`, the
