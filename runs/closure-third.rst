@@ -160,6 +160,17 @@ sign-off merges them:
 A 96 nm stub came within 13 nm of a wire that the router had ended 109 nm
 from a pin, so the stubs are 24 nm long.
 
+Outcome in the second release run
+---------------------------------
+
+The full run of these fixes (run record "Closure, second release run")
+cleared M4.W.5 and the capacitance miss, and took setup to -81.9 ps, slew to
+6 pins at SS and 13 at FF, and port skew to 51.8 ps. Its ECO second round
+stopped in the resizer on a net whose global route reached only part of
+its pins, so only the first round stands there. The port-register moves
+put ring output registers on branch nets, which broke the clock slew limit
+at 77 pins (157.5 ps at TT), a miss that the trial above did not read.
+
 Not checked
 -----------
 

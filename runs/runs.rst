@@ -125,6 +125,33 @@ bench's figures are in the second table.
      - 0 router markers, 24 deck markers
      - 12,539 (90,593 cells)
      - Closure, release run
+   * - third attempts: tree stage with port-register moves (release placement, four threads)
+     - clock tree
+     - -14.8
+     - -27.0
+     - -23.8 (SS), -51.0 (FF)
+     -
+     -
+     -
+     - Closure, third attempts
+   * - third attempts: ECO second round alone (release ECO database, six threads)
+     - ECO stage, second round
+     - -105.5
+     - -348.9
+     - +16.8 (SS), +13.8 (FF)
+     - 0
+     - 0 router markers
+     -
+     - Closure, third attempts
+   * - second release run (commit 9ad8aef, then 55d2093 from the ECO stage)
+     - detailed route, ECO, finish, full sign-off, views
+     - -81.9 (sign-off)
+     - -1,243 (sign-off)
+     - +15.1 (SS), +6.8 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,543 (90,649 cells)
+     - Closure, second release run
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +164,7 @@ bench's figures are in the second table.
      - updates_per_kcycle
      - 703
      - at least 700
-   * - workload on the final routed netlist (release run, gate simulation)
+   * - workload on the final routed netlist (second release run, gate simulation)
      - updates_per_kcycle
      - 703
      - at least 700
