@@ -130,13 +130,11 @@ proc branch_leaves {size wide master_name} {
   return $buffers
 }
 
-# A wide leaf is cut in two along its longer side, at the median, again and
-# again until every part spans less than the given width (half the
-# perimeter of its registers' box, in um), and each part gets a copy of the
-# leaf buffer at its centre, driven from the same net, so that the
+# A wide leaf is cut along its longer side into parts of equal count, one
+# for every started span of the given width, and each part gets a copy of
+# the leaf buffer at its centre, driven from the same net, so that the
 # registers keep their level in the tree. Returns the number of copies, or
-# -1 when the leaf's driver is not a buffer. Each cut leaf is logged so
-# that copy_check can undo it.
+# -1 when the leaf's driver is not a buffer.
 proc clone_leaf {net registers wide} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -153,22 +151,26 @@ proc clone_leaf {net registers wide} {
   foreach iterm $registers {
     lappend points [list $iterm {*}[pin_center $iterm]]
   }
-  set parts [bisect $points [expr {$wide * $units}]]
-  if {[llength $parts] < 2} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {int(ceil(double($dx + $dy) / ($wide * $units)))}]
+  set parts [expr {min($parts, [llength $points])}]
+  if {$parts < 2} {
     return 0
   }
+  set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
   set input [[$driver findITerm A] getNet]
   set master [$driver getMaster]
-  set before [sink_slew $input]
-  set old [$driver getLocation]
-  set created {}
-  foreach items $parts {
+  set n [llength $points]
+  for {set part 0} {$part < $parts} {incr part} {
+    set items [lrange $points [expr {$part * $n / $parts}] [expr {($part + 1) * $n / $parts - 1}]]
     lassign [centroid $items] x y
     set x [expr {int($x - [$master getWidth] / 2)}]
     set y [expr {int($y - [$master getHeight] / 2)}]
-    if {![llength $created] && [$driver getLocation] eq $old} {
+    if {$part == 0} {
       $driver setLocation $x $y
-      lappend created {}
       continue
     }
     set name clkclone_[incr ::leaf_count]
@@ -179,78 +181,15 @@ proc clone_leaf {net registers wide} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set moved {}
     foreach item $items {
       set iterm [lindex $item 0]
       $iterm disconnect
       $iterm connect $output
-      lappend moved $iterm
     }
-    lappend created [list $buffer $output $moved]
   }
-  lappend ::clone_log [list $input $before $driver $old $net [lrange $created 1 end]]
-  return [expr {[llength $parts] - 1}]
+  return [expr {$parts - 1}]
 }
 set leaf_clones 0
-set clone_log {}
-
-# Points {object x y} cut at the median of their longer side until each
-# part spans less than the given width in database units
-proc bisect {points width} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy < $width || [llength $points] < 2} {
-    return [list $points]
-  }
-  set points [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
-  set half [expr {[llength $points] / 2}]
-  concat [bisect [lrange $points 0 [expr {$half - 1}]] $width] \
-    [bisect [lrange $points $half end] $width]
-}
-
-# The copies of a wide leaf load the net above it, which then runs to every
-# copy. In the fourth release run those nets reached 104 to 147 ps of slew
-# at SS on placement estimates, and a copy behind one of them 137.2 ps at a
-# register at TT once routed. So every leaf cut on a net that now sees more
-# than the given slew at SS, and more than before, is put back together,
-# and gets leaf buffers one level lower instead, one for each square of the
-# given size. Returns the leaves kept and put back.
-proc copy_check {slew size master_name} {
-  estimate_parasitics -placement
-  set bad {}
-  foreach entry $::clone_log {
-    set input [lindex $entry 0]
-    if {![dict exists $bad $input]} {
-      set now [sink_slew $input]
-      dict set bad $input [expr {$now > $slew && $now > [lindex $entry 1]}]
-    }
-  }
-  set kept 0
-  set undone 0
-  foreach entry $::clone_log {
-    lassign $entry input before driver old net created
-    if {![dict get $bad $input]} {
-      incr kept
-      continue
-    }
-    foreach copy $created {
-      lassign $copy buffer output moved
-      foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
-    $driver setLocation {*}$old
-    square_leaves $net [clock_registers $net] $size $master_name
-    incr undone
-  }
-  set ::clone_log {}
-  list kept $kept undone $undone
-}
 
 # Leaves whose registers see more than the given clock slew at the slow
 # corner are split into smaller squares

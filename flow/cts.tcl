@@ -155,9 +155,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 
 puts "clock latency after the build: [latency_spread]"
-estimate_parasitics -placement
 puts "leaf buffers for registers on branch nets: [branch_leaves 20 30 BUFx8_ASAP7_75t_L], copies of wide leaves: $leaf_clones"
-puts "wide leaves cut, by the slew of the net above: [copy_check 40 20 BUFx8_ASAP7_75t_L]"
 read_sdc $sdc_func
 puts "leaf buffers for crowded leaves: [crowded_leaves 40 10 BUFx8_ASAP7_75t_L]"
 puts "clock latency with those: [latency_spread]"

@@ -51,27 +51,154 @@ proc spef_caps {path} {
   return $caps
 }
 
+# Libraries of the three corners, RC and routing layers
+proc load_corners {} {
+  global libs_slow libs_fast macro_libs platform signal_layers clock_layers
+  define_corners slow fast typ
+  foreach lib $libs_slow {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $libs_fast {
+    read_liberty -corner fast $lib
+  }
+  foreach lib [concat [kit_libs L TT] [kit_libs SL TT] $macro_libs [driver_lib TT]] {
+    read_liberty -corner typ $lib
+  }
+  bar_cells
+  uplevel #0 [list source $platform/setRC.tcl]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Detailed routing of the repaired database, then timing extracted afresh
+proc route_and_report {} {
+  global out design tag platform sdc_func
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error "DRT-1231 at $pin"
+    }
+    error $message
+  }
+  set violations [detailed_route_num_drvs]
+  puts "router violations: $violations"
+  if {![design_is_routed]} {
+    write_db $out/failed.odb
+    error "detailed routing left unrouted nets; see $out/drc.rpt"
+  }
+  set file [open $out/${tag}_violations.txt w]
+  puts $file "router violations: $violations"
+  close $file
+  write_db $out/$design.odb
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/after.spef
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner $out/after.spef
+  }
+  read_sdc $sdc_func
+  timing_summary $out/timing.txt
+  report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
+  report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
+  report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+}
+
+# Further tries at the routing, each in a session of its own, on the
+# database as it stood before the first try. In the fourth release run the
+# router stopped in its first pass with DRT-1231 on a register's scan-enable
+# pin. The pin's one access point lay 3 nm east of the edge between two of
+# the first pass's routing windows (seven 570 nm routing cells wide, from the
+# die's origin), while the pin's metal reached 11 nm into the western window,
+# and the ECO's global route had run that pin's net through the western
+# window, so that window took the pin and found no access point inside it.
+# So each instance that the router names moves by one site along its row,
+# to the nearest free place with fill taken out (west first, then east, and
+# one site further at each new stop on the same instance), and its nets are
+# routed again.
+set tag round1
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_db $::env(ECO_ROUTE)
+  load_corners
+  set ::clock_tree_built 1
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  remove_fillers
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set moves {}
+  foreach name $::env(ECO_NUDGE) {
+    dict incr moves $name
+  }
+  dict for {name count} $moves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "routing retry: no instance $name"
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set core [$block getCoreArea]
+    set free {}
+    for {set k 1} {$k <= 20 && [llength $free] < $count} {incr k} {
+      foreach shift [list [expr {-$k * $step}] [expr {$k * $step}]] {
+        set left [expr {$x + $shift}]
+        if {$left < [$core xMin] || $left + $width > [$core xMax]} {
+          continue
+        }
+        set clear 1
+        foreach other [$block getInsts] {
+          if {$other eq $inst} {
+            continue
+          }
+          set box [$other getBBox]
+          if {[$box xMin] < $left + $width && [$box xMax] > $left && [$box yMin] < $y + $height && [$box yMax] > $y} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear && [llength $free] < $count} {
+          lappend free $left
+        }
+      }
+    }
+    if {[llength $free] < $count} {
+      error "routing retry: no free place for $name"
+    }
+    set left [lindex $free end]
+    $inst setLocation $left $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "routing retry: $name moved from $x to $left"
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  set fill {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill
+  check_placement -verbose
+  global_connect
+  route_and_report
+  exit
+}
+
 # One round. A second round on the first one's routed database stopped in
 # the resizer (RSZ-0074: a global route that reaches only some of a net's
 # pins), with incremental global routing and with a fresh global route of
 # the whole design alike, so it was taken out.
 set input $build/route/$design.odb
-set tag round1
 extract $input $out/${tag}_before.spef
 read_db $input
-define_corners slow fast typ
-foreach lib $libs_slow {
-  read_liberty -corner slow $lib
-}
-foreach lib $libs_fast {
-  read_liberty -corner fast $lib
-}
-foreach lib [concat [kit_libs L TT] [kit_libs SL TT] $macro_libs [driver_lib TT]] {
-  read_liberty -corner typ $lib
-}
-bar_cells
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_corners
 
 # The SDC is read after the SPEF, so that the port budgets count from the
 # extracted clock arrival.
@@ -206,27 +333,34 @@ foreach flavour {L SL} {
 filler_placement $fill
 check_placement -verbose
 global_connect
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
-if {![design_is_routed]} {
-  write_db $out/failed.odb
-  error "detailed routing left unrouted nets; see $out/drc.rpt"
+write_db $out/pre_route.odb
+if {[catch {route_and_report} message]} {
+  puts "detailed routing stopped: $message"
+  set nudged {}
+  for {set try 2} {$try <= 4} {incr try} {
+    if {![regexp {^DRT-1231 at (\S+)/[^/]+$} $message -> name]} {
+      error "detailed routing stopped: $message"
+    }
+    lappend nudged $name
+    set ::env(ECO_ROUTE) $out/pre_route.odb
+    set ::env(ECO_NUDGE) $nudged
+    set log $out/route_try$try.log
+    if {![catch {exec openroad -no_init -no_splash -threads $threads -exit $script >& $log}]} {
+      puts "routed at try $try, with [join $nudged {, }] moved; see $log"
+      break
+    }
+    set file [open $log r]
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "routing try $try failed; see $log"
+    }
+    set message "DRT-1231 at $pin"
+    puts "try $try stopped: $message"
+    if {$try == 4} {
+      error "detailed routing failed at four tries; see $log"
+    }
+  }
+  unset ::env(ECO_ROUTE) ::env(ECO_NUDGE)
 }
-set file [open $out/${tag}_violations.txt w]
-puts $file "router violations: $violations"
-close $file
-write_db $out/$design.odb
-
-# Timing after the ECO, extracted afresh
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/after.spef
-foreach corner {slow fast typ} {
-  read_spef -corner $corner $out/after.spef
-}
-read_sdc $sdc_func
-timing_summary $out/timing.txt
-report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
-report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
-report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+file delete $out/pre_route.odb
