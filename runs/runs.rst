@@ -206,6 +206,24 @@ bench's figures are in the second table.
      - 0 router markers at the route stage
      -
      - Closure, fourth release run
+   * - fifth release run (commit 6761485)
+     - stopped in routing by a machine shutdown; no database kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure, fifth release run and the DRT-1231 trace
+   * - DRT-1231 trace, test C: the ECO's second try with the register moved a site (fourth release run's database, eight threads)
+     - ECO stage, routed
+     - -47.3 (ECO's extraction)
+     - -92.0 (ECO's extraction)
+     - +31.1 (SS), +11.2 (FF)
+     -
+     - 0 router violations
+     -
+     - Closure, fifth release run and the DRT-1231 trace
 
 .. list-table::
    :header-rows: 1
