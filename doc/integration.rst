@@ -152,26 +152,27 @@ Shift mode clocks it at 5 ns with the same uncertainties (functional and
 shift constraints, section Clock). The tree is built inside the block from
 that pin, with each clock gate at the centre of its registers and no delay
 chains after the build (Specification of smg_tile, section Clocks, modes
-and scan). The figures below come from the third release run with the hold stage (run
-record "Closure, third release run"): the mean arrival and the port registers from the
-sign-off on extracted parasitics, and the range at SS from the tree stage's
-placement estimate. The range at TT and FF was not read.
+and scan). The figures below come from the sixth release run (run record
+"Closure, sixth release run (release 1.0)"): the mean arrival and the port
+registers from the sign-off on extracted parasitics, and the range at SS
+from the tree stage's placement estimate at the stage's end, with the 5%
+late derate. The range at TT and FF was not read.
 
 =======  ===============================  ===========================  ======================================
 Corner   Mean arrival at the registers    Earliest to latest register  Port registers, furthest from the mean
 =======  ===============================  ===========================  ======================================
-SS       458.6 ps                         411.5 to 514.3 ps            75.2 ps
-TT       329.4 ps                         not read                     69.9 ps
-FF       257.9 ps                         not read                     65.8 ps
+SS       410.4 ps                         390.8 to 491.8 ps            34.0 ps
+TT       302.9 ps                         not read                     33.8 ps
+FF       241.9 ps                         not read                     35.8 ps
 =======  ===============================  ===========================  ======================================
 
 The sign-off holds the port registers within 47 ps (5% of the period) of the
-mean arrival, which 34 of the 1,150 port registers miss at SS in the third
-release run. They are skid registers of the stream input, late by up to
-75 ps, so a top that drives those inputs sees up to 75 ps less hold margin
-than the budget suggests until this is closed. In the same run, 6 clock
-pins of lane registers on one leaf see a clock slew of up to 64.8 ps at TT
-against the sign-off's 60 ps; no port register is among them.
+mean arrival, which all 1,150 port registers meet at every corner in the
+sixth release run; the furthest are skid registers of the stream input,
+late by up to 35.8 ps. In the same run, 7 clock pins of lane registers see
+a clock slew of up to 141.0 ps at TT against the sign-off's 60 ps, on leaf
+nets that the router detoured round the congestion at the block's
+north-east; no port register is among them.
 
 Port timing
 -----------
@@ -255,9 +256,10 @@ Every flip-flop is a scan flip-flop in one of 16 chains. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` high selects shift
 in every chain and opens every clock gate. In functional mode ``scan_en``
 must be held low, which the functional SDC assumes. Every SDFH stage
-inverts, which makes a chain of odd length inverting. In the third release
+inverts, which makes a chain of odd length inverting. In the sixth release
 run, chains 0 to 14 hold 707 flip-flops each and invert, and chain 15 holds
-708 and does not invert (run record "Closure, third release run"). The chain order,
+708 and does not invert (run record "Closure, sixth release run (release
+1.0)"). The chain order,
 length and inversion of each chain are in the clock-tree stage's chain
 report (``build/smg_tile/cts/scan_chains.txt``). The chains exist only in
 the layout. The RTL drives ``scan_out`` low, and an RTL simulation of the
@@ -291,8 +293,8 @@ their M4 pins.
 ================================  ==================================================
 Figure                            Value
 ================================  ==================================================
-power of one tile, workload       113.3 mW (clock 7.5, registers 8.9, logic 25.1, SRAMs 71.8), third release run with the hold stage
-static IR drop, own share         2.89% on VDD, 2.97% on VSS (20.8 mV), third release run with the hold stage
+power of one tile, workload       113.2 mW (clock 7.3, registers 8.9, logic 25.2, SRAMs 71.8), sixth release run
+static IR drop, own share         2.89% on VDD, 2.97% on VSS (20.8 mV), sixth release run
 ================================  ==================================================
 
 The IR drop counts from the M8 and M9 pins, and the drop in the top's grid
@@ -339,17 +341,25 @@ should therefore feed deep bricks and keep ``s_plane_tvalid`` high.
 Timing through the SRAMs rests on their typical-only views derated by 10%,
 and every Liberty's figures on those paths are estimates.
 
+The block is not signed off. Three sign-off rows are open (sixth release
+run): setup at SS misses by up to 47.3 ps at 10 endpoints, nine inside the
+lane and one at the input ``m_upd_tready`` (-0.2 ps against its 375 ps
+budget); 11 pins break the slew limit at SS; and 7 lane clock pins see up
+to 141.0 ps of clock slew at TT. All three lie at the block's north-east
+routing congestion, or on one ring wire over the SRAM block, and none
+changes a port budget beyond the ``m_upd_tready`` figure above.
+
 What was checked
 ----------------
 
 =================================  ===================================================  ======
 Check                              What it holds                                        Result
 =================================  ===================================================  ======
-``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: setup, slew, port skew and clock slew fail (third release run with the hold stage)
+``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: setup, slew and clock slew open, 26 checks pass (sixth release run)
                                    LVS, power, IR drop, slack, clocks, electrical, DRC
 bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
                                    every cycle
-own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (run record "Closure, third release run")
+own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (run record "Closure, sixth release run (release 1.0)")
                                    chains, targets and floorplan checks, each also on
                                    its planted fault
 view read-back (``make views``)    views against the database, black box against flat   passes; differences in the run record "Hand-off views, read back on the release database"
@@ -358,11 +368,15 @@ view read-back (``make views``)    views against the database, black box against
 =================================  ===================================================  ======
 
 Inside the block, the worst setup and hold slack after extraction are
--72.5 ps for setup at SS (28 endpoints), and +14.2, +17.1 and +6.7 ps for hold at SS, TT and FF (third release run with the hold stage).
+-47.3 ps for setup at SS (10 endpoints, one of them the input
+``m_upd_tready`` at -0.2 ps), and +31.1, +21.9 and +11.2 ps for hold at
+SS, TT and FF (sixth release run). Eleven pins break the 320 ps slew limit
+at SS, and one of them, the ring wire into ``ring_repeater_south_55``,
+also at TT and FF; none is a port.
 
 What was not checked: capture mode of the scan chains (only shift is
 simulated), DRC over the whole die (``signoff`` drc judges a sample of
-windows, 59 of 294 in the third release run), DRC and LVS of
+windows, 59 of 294 in the sixth release run), DRC and LVS of
 instances placed side by side in the top, and a separate extraction per
 corner, which the kit cannot give. The own checks are described in the
 verification document (Verification, section Own checks).

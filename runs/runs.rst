@@ -224,6 +224,15 @@ bench's figures are in the second table.
      - 0 router violations
      -
      - Closure, fifth release run and the DRT-1231 trace
+   * - sixth release run (commit 6761485, uninterrupted; release 1.0)
+     - detailed route, ECO (second routing try), hold, finish, full sign-off, views
+     - -47.3 (sign-off)
+     - -91.6 (sign-off)
+     - +31.1 (SS), +21.9 (TT), +11.2 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 12,543 (90,570 cells)
+     - Closure, sixth release run (release 1.0)
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +245,7 @@ bench's figures are in the second table.
      - updates_per_kcycle
      - 703
      - at least 700
-   * - workload on the final routed netlist (third release run with the hold stage, gate simulation)
+   * - workload on the final routed netlist (sixth release run, gate simulation)
      - updates_per_kcycle
      - 703
      - at least 700
