@@ -200,6 +200,33 @@ repeater to the south one along the west edge, routed 222 um for a box of
 ECO's slew repair works on its placement estimate, which does not see
 these detours, and the router makes them after it.
 
+What fills the lane's north-east
+--------------------------------
+
+Scratch Python scripts on the OpenROAD database read the route stage's
+database (routed wires clipped to the box, stored guides to pick the nets)
+in the box x 92 to 130.09 um, y 150 to 208.14 um: 8.2% of the die's area,
+15.0% of its routed wire (110,063 of 732,283 um, 1.83 times the die's
+density). Nothing was placed or routed for this reading.
+
+- The demand is local: 99.85% of the wire in the box belongs to nets with
+  a pin in it, and only 161 um to nets that pass through.
+- Cell density is not higher there: 59.3% of the room outside the fences,
+  against 59.9% over the core. The cells there simply have longer and
+  wider connections (1.67 times the die's half-perimeter demand per area).
+- By driver: ``u_lane`` 48% of the box's wire, ``u_stream_out`` 27%,
+  ``u_stream_in`` 8.5%, clock nets 8.2%. The lane-to-stream-output bus is
+  94 nets and 3.2%.
+- The main structures: ``u_stream_out``'s update store (8 entries of 97
+  flops, 61% of them in the box, not laid out by bit, about 40 um north of
+  the ``m_upd_tdata`` pins that it feeds), the lane's pipeline registers
+  ``l2_u`` to ``l8_u`` (79 to 100% in the box), and a column of
+  ``u_lane.u_alpha`` (36% of its 3,519 cells). The fences of bank 0 and
+  product 4 and the partial-sum register files leave this logic a strip
+  37 um wide north of y 132 um.
+- Scan hops add about 8% of the box's demand, as over the die.
+- Global placement runs timing-driven with no routability mode.
+
 What this run decided
 ---------------------
 
