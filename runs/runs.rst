@@ -233,6 +233,24 @@ bench's figures are in the second table.
      - 0 router markers, 0 deck markers
      - 12,543 (90,570 cells)
      - Closure, sixth release run (release 1.0)
+   * - trial A: routability-driven global placement (sixth release run's power grid, six threads)
+     - global route
+     - -128.1
+     - -22,567
+     - +6.5 (FF)
+     - 0
+     -
+     -
+     - Closure, trials on the congestion at the lane's north-east
+   * - trial B: the lane's alpha multiplier in a region south of the hot corner (six threads)
+     - global route
+     - -38.4
+     - -723
+     - +4.5 (FF)
+     - 0
+     -
+     -
+     - Closure, trials on the congestion at the lane's north-east
 
 .. list-table::
    :header-rows: 1

@@ -40,13 +40,19 @@ or more attempts:
 | slew | 11 pins over 320 ps at SS (worst 437.6 ps), 1 at TT and FF (a ring wire) | 5 (167, 11, 6, 5 pins at SS before) |
 | clock slew at TT | up to 141.0 ps against 60 ps at 7 lane registers | 4 (73.5, 44, 157.5, 64.8 ps before) |
 
-All three have one traced cause: the global route detours nets round the
-routing congestion at the lane's north-east (x 92 to 130 um, y 150 to
-208 um), where the slew misses and the clock slew misses lie, and where the
-worst setup path ends. The detoured leaf clock nets carry 3 to 4 times the
-wire of their pins' box; the flow neither keeps the clock nets out of that
-detour nor repairs slew after routing. The record gives the trace and the
-remedies that follow from it, which no run has tried yet.
+The clock slew and ten of the eleven slew pins have one traced cause: the
+global route detours nets round the routing congestion at the lane's
+north-east (x 92 to 130 um, y 150 to 208 um). The eleventh slew pin is on
+a ring wire detoured over the SRAM block, and the worst setup path ends in
+the same corner, with its capture clock 69.8 ps before its launch clock.
+The detoured leaf clock nets carry 3 to 4 times the wire of their pins'
+box; the flow neither keeps the clock nets out of that
+detour nor repairs slew after routing. Two placement trials were judged at
+global route after the release (record "Closure, trials on the congestion
+at the lane's north-east"): moving the lane's alpha multiplier into a
+region south of that corner clears it and the clock detours there, but
+costs port skew at the tree stage and setup at global route, so the flow
+of release 1.0 does not include it.
 
 ## RTL freeze and outline
 
