@@ -148,7 +148,7 @@ same timing at eight and twelve.
 | `model/` | the bit-exact Python reference model and its tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
-| `scripts/` | our own checks: four-state reset check, floorplan check, targets check, scan shift simulation |
+| `scripts/` | our own checks: four-state reset check, floorplan check, targets check, scan shift simulation; the figures that judge a trial at global route |
 | `tests/` | test inputs and planted faults of our own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, verification |
