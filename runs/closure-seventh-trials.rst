@@ -121,6 +121,16 @@ What the trials decided
   10 ps worse with three and a half times the TNS; and 79 pins of the
   second register-file bank's read logic pass the slew limit at GR, where
   the baseline has 12 elsewhere. None of the three was traced further.
+- Trial B's latest port register at the tree stage's end,
+  ``u_stream_in.packet_data[7]`` at (20.1, 121.4) um, hangs on a branch
+  that runs back and forth across the west: the stream input's clock gate
+  at (48.7, 97.2) um drives the branch's first buffer at (12.0, 56.2) um,
+  whose net returns to a buffer at (49.5, 101.2) um, whose net in turn runs
+  34 by 55 um to a copy of a wide leaf at (14.7, 151.5) um with three
+  registers. The tree's own report put the port registers within 55.8 ps
+  of their mean before the scan chains were stitched again and the stage's
+  repair and legalization ran; which of those steps took it to 138.8 ps
+  was not traced.
 - A next run would start from trial B, with the port leaves rebalanced for
   its placement and the second bank's selects looked at, and be judged at
   global route again before detailed routing.
