@@ -127,10 +127,10 @@ What the trials decided
   at (48.7, 97.2) um drives the branch's first buffer at (12.0, 56.2) um,
   whose net returns to a buffer at (49.5, 101.2) um, whose net in turn runs
   34 by 55 um to a copy of a wide leaf at (14.7, 151.5) um with three
-  registers. The tree's own report put the port registers within 55.8 ps
-  of their mean before the scan chains were stitched again and the stage's
-  repair and legalization ran; which of those steps took it to 138.8 ps
-  was not traced.
+  registers. The same path stands in the database written after the
+  tree's own steps, whose report put the port registers within 55.8 ps of
+  their mean, over 1,137 of them against 1,151 at the stage's end; why the
+  two reports differ was not traced.
 - A next run would start from trial B, with the port leaves rebalanced for
   its placement and the second bank's selects looked at, and be judged at
   global route again before detailed routing.
