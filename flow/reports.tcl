@@ -90,3 +90,126 @@ proc tree_figures {path scene} {
   puts $file "clock cells: $cells"
   close $file
 }
+
+# Rectilinear minimum spanning tree over a net's pin centres, in microns.
+# The Steiner tree that a router aims at is at most this long.
+proc spanning_tree {net} {
+  set points {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set count [llength $points]
+  if {$count < 2} {
+    return 0
+  }
+  set reached [lrepeat $count 0]
+  set distance [lrepeat $count 1e18]
+  lset distance 0 0
+  set total 0
+  for {set step 0} {$step < $count} {incr step} {
+    set best -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $reached $i] && ($best < 0 || [lindex $distance $i] < [lindex $distance $best])} {
+        set best $i
+      }
+    }
+    lset reached $best 1
+    set total [expr {$total + [lindex $distance $best]}]
+    lassign [lindex $points $best] bx by
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $reached $i]} {
+        lassign [lindex $points $i] x y
+        set d [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$d < [lindex $distance $i]} {
+          lset distance $i $d
+        }
+      }
+    }
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Routed wire of every clock net ("clock") or of every ring wire across the
+# SRAM block ("ring") against the half perimeter of its pins' box and their
+# spanning tree, from the global route ("global_route") or the detailed
+# routing ("detailed_route") in this session. A net counts as a detour where
+# its wire is over twice the spanning tree and at least 10 um longer; the
+# listing goes worst first by wire over the tree.
+proc wire_report {path source kind} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes {}
+  set trees {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {$kind eq "clock" ? [$net getSigType] ne "CLOCK" : ![string match ring_wire_* [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 4} {
+      continue
+    }
+    dict set boxes [$net getName] [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+    dict set trees [$net getName] [spanning_tree $net]
+  }
+  if {![dict size $boxes]} {
+    error "wire report: no $kind net"
+  }
+  set nets {}
+  foreach name [dict keys $boxes] {
+    lappend nets [get_nets $name]
+  }
+  report_wire_length -net $nets -$source -file $path.raw
+  set lengths {}
+  set file [open $path.raw]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(grt|drt): (\S+) ([0-9.]+) ([0-9]+)} $line -> tool name length pins]} {
+      dict set lengths [string map {\\ {}} $name] [list $length $pins]
+    }
+  }
+  close $file
+  file delete $path.raw
+  set rows {}
+  set missing 0
+  dict for {name box} $boxes {
+    set key [string map {\\ {}} $name]
+    if {![dict exists $lengths $key]} {
+      incr missing
+      continue
+    }
+    lassign [dict get $lengths $key] length pins
+    set tree [dict get $trees $name]
+    lappend rows [list [expr {$length / max($tree, 1.0)}] $length $box $tree $pins $key]
+  }
+  if {$missing} {
+    error "wire report: $missing $kind nets have no $source length"
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set over 0
+  foreach row $rows {
+    lassign $row ratio length box tree
+    if {$length > 2 * $tree && $length > $tree + 10} {
+      incr over
+    }
+  }
+  set file [open $path w]
+  puts $file [format "%s nets from the %s: %d, routed over twice their spanning tree: %d" \
+    $kind [string map {_ " "} $source] [llength $rows] $over]
+  puts $file [format "%10s %10s %10s %7s %5s  %s" "wire (um)" "box (um)" "tree (um)" ratio pins net]
+  foreach row [lrange $rows 0 19] {
+    lassign $row ratio length box tree pins name
+    puts $file [format "%10.1f %10.1f %10.1f %7.2f %5d  %s" $length $box $tree $ratio $pins $name]
+  }
+  close $file
+  return $over
+}

@@ -21,6 +21,8 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+puts "clock nets over twice their spanning tree at global route: [wire_report $out/clock_wires_global.txt global_route clock]"
+puts "ring wires over twice their spanning tree at global route: [wire_report $out/ring_wires_global.txt global_route ring]"
 
 # Congestion pictures, and maps by layer
 set layers {M2 M3 M4 M5 M6 M7}
@@ -122,6 +124,13 @@ timing_summary $out/timing.txt
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
 report_design_area > $out/area.txt
+
+# A placement or tree trial stops here and is judged at global route
+if {[info exists ::env(ROUTE_STOP_AT_GLOBAL)]} {
+  source $root/scripts/trial_judge_global.tcl
+  write_db $out/global_routed.odb
+  exit
+}
 
 # Antennas
 # The kit has neither antenna rules nor a diode cell, so the check finds

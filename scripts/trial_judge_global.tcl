@@ -72,6 +72,8 @@ proc judge_box {csv x1 y1 x2 y2} {
   }
   return [format "mean %.1f%% full %.1f%%" [expr {$sum / $count}] [expr {100.0 * $full / $count}]]
 }
+puts $judge "clock nets over twice their spanning tree after repair: [wire_report $out/judge_clock_wires.txt global_route clock]"
+puts $judge "ring wires over twice their spanning tree after repair: [wire_report $out/judge_ring_wires.txt global_route ring]"
 foreach layer {M2 M3 M4 M5 M6} {
   puts $judge "NE box x 92-130 y 150-208 $layer: [judge_box $out/congestion_$layer.csv 92 150 130 208.2]"
 }
