@@ -69,12 +69,12 @@ $(BUILD)/route/key: flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/
 $(BUILD)/route/smg_tile.odb: $(BUILD)/route/key
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log
 
-$(BUILD)/eco/key: flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/route/smg_tile.odb FORCE
+$(BUILD)/eco/key: flow/eco.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/route/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/eco/smg_tile.odb: $(BUILD)/eco/key
 	$(OPENROAD) flow/eco.tcl > $(@D)/eco.log
 
-$(BUILD)/hold/key: flow/hold.tcl flow/reports.tcl flow/scan.tcl $(SETTINGS) $(SDC) $(BUILD)/eco/smg_tile.odb FORCE
+$(BUILD)/hold/key: flow/hold.tcl flow/retry.tcl flow/reports.tcl flow/scan.tcl $(SETTINGS) $(SDC) $(BUILD)/eco/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/hold/smg_tile.odb: $(BUILD)/hold/key
 	$(OPENROAD) flow/hold.tcl > $(@D)/hold.log

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] retry.tcl]
 set_thread_count $threads
 set out [stage eco]
 set script [file normalize [info script]]
@@ -72,17 +73,7 @@ proc load_corners {} {
 # Detailed routing of the repaired database, then timing extracted afresh
 proc route_and_report {} {
   global out design tag platform sdc_func
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-      error "DRT-1231 at $pin"
-    }
-    error $message
-  }
-  set violations [detailed_route_num_drvs]
-  puts "router violations: $violations"
+  set violations [route_detailed $out/drc.rpt]
   if {![design_is_routed]} {
     write_db $out/failed.odb
     error "detailed routing left unrouted nets; see $out/drc.rpt"
@@ -91,6 +82,8 @@ proc route_and_report {} {
   puts $file "router violations: $violations"
   close $file
   write_db $out/$design.odb
+  wire_report $out/clock_wires.txt detailed_route clock
+  wire_report $out/ring_wires.txt detailed_route ring
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -105,88 +98,13 @@ proc route_and_report {} {
   report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
 }
 
-# Further tries at the routing, each in a session of its own, on the
-# database as it stood before the first try. In the fourth release run the
-# router stopped in its first pass with DRT-1231 on a register's scan-enable
-# pin. The pin's one access point lay 3 nm east of the edge between two of
-# the first pass's routing windows (seven 570 nm routing cells wide, from the
-# die's origin), while the pin's metal reached 11 nm into the western window,
-# and the ECO's global route had run that pin's net through the western
-# window, so that window took the pin and found no access point inside it.
-# So each instance that the router names moves by one site along its row,
-# to the nearest free place with fill taken out (west first, then east, and
-# one site further at each new stop on the same instance), and its nets are
-# routed again.
+# A further try at the routing after DRT-1231 (flow/retry.tcl)
 set tag round1
-if {[info exists ::env(ECO_ROUTE)]} {
-  read_db $::env(ECO_ROUTE)
+if {[info exists ::env(ROUTE_RETRY_DB)]} {
+  read_db $::env(ROUTE_RETRY_DB)
   load_corners
   set ::clock_tree_built 1
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  remove_fillers
-  set site [[lindex [$block getRows] 0] getSite]
-  set step [$site getWidth]
-  set moves {}
-  foreach name $::env(ECO_NUDGE) {
-    dict incr moves $name
-  }
-  dict for {name count} $moves {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "routing retry: no instance $name"
-    }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set core [$block getCoreArea]
-    set free {}
-    for {set k 1} {$k <= 20 && [llength $free] < $count} {incr k} {
-      foreach shift [list [expr {-$k * $step}] [expr {$k * $step}]] {
-        set left [expr {$x + $shift}]
-        if {$left < [$core xMin] || $left + $width > [$core xMax]} {
-          continue
-        }
-        set clear 1
-        foreach other [$block getInsts] {
-          if {$other eq $inst} {
-            continue
-          }
-          set box [$other getBBox]
-          if {[$box xMin] < $left + $width && [$box xMax] > $left && [$box yMin] < $y + $height && [$box yMax] > $y} {
-            set clear 0
-            break
-          }
-        }
-        if {$clear && [llength $free] < $count} {
-          lappend free $left
-        }
-      }
-    }
-    if {[llength $free] < $count} {
-      error "routing retry: no free place for $name"
-    }
-    set left [lindex $free end]
-    $inst setLocation $left $y
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "routing retry: $name moved from $x to $left"
-  }
-  check_placement -verbose
-  global_route -end_incremental
-  set fill {}
-  foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill ${cell}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fill
-  check_placement -verbose
-  global_connect
+  nudge_instances $::env(ROUTE_RETRY_NUDGE)
   route_and_report
   exit
 }
@@ -324,43 +242,10 @@ puts "detoured nets rerouted: $detours"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # Fill again, then route
-set fill {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill
-check_placement -verbose
-global_connect
+fill_gaps
 write_db $out/pre_route.odb
 if {[catch {route_and_report} message]} {
   puts "detailed routing stopped: $message"
-  set nudged {}
-  for {set try 2} {$try <= 4} {incr try} {
-    if {![regexp {^DRT-1231 at (\S+)/[^/]+$} $message -> name]} {
-      error "detailed routing stopped: $message"
-    }
-    lappend nudged $name
-    set ::env(ECO_ROUTE) $out/pre_route.odb
-    set ::env(ECO_NUDGE) $nudged
-    set log $out/route_try$try.log
-    if {![catch {exec openroad -no_init -no_splash -threads $threads -exit $script >& $log}]} {
-      puts "routed at try $try, with [join $nudged {, }] moved; see $log"
-      break
-    }
-    set file [open $log r]
-    set text [read $file]
-    close $file
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-      error "routing try $try failed; see $log"
-    }
-    set message "DRT-1231 at $pin"
-    puts "try $try stopped: $message"
-    if {$try == 4} {
-      error "detailed routing failed at four tries; see $log"
-    }
-  }
-  unset ::env(ECO_ROUTE) ::env(ECO_NUDGE)
+  route_tries $script $out/pre_route.odb $message $out
 }
 file delete $out/pre_route.odb

@@ -1,14 +1,16 @@
-# Hold ECO on the routed database: the ECO stage's routing can still leave
-# an endpoint short of hold (a register's clock moved by its rerouted
-# neighbours), and a further resizer round stops on this database
-# (RSZ-0074). So each endpoint that fresh extraction shows short of the
-# margin at SS, TT or FF gets one delay cell in front of it, beside its
-# register, chosen as the smallest that meets the margin and keeps setup
-# met, and only the nets that changed are routed again.
+# Repair on the routed database after the ECO's routing, on fresh
+# extraction. That routing can detour a net again and move a register's
+# clock, and a further resizer round stops on this database (RSZ-0074). So
+# the driver of each net still over the slew or capacitance limit takes a
+# larger cell of its kind, each endpoint still short of the hold margin at
+# SS, TT or FF gets one delay cell in front of it, beside its register,
+# chosen as the smallest that meets the margin and keeps setup met, and only
+# the nets that changed are routed again.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] retry.tcl]
 set_thread_count $threads
 set out [stage hold]
 set script [file normalize [info script]]
@@ -45,25 +47,255 @@ proc load_timing {spef} {
   read_sdc $::sdc_func
 }
 
+proc load_corners {} {
+  global libs_slow libs_fast macro_libs platform signal_layers clock_layers
+  define_corners slow fast typ
+  foreach lib $libs_slow {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $libs_fast {
+    read_liberty -corner fast $lib
+  }
+  foreach lib [concat [kit_libs L TT] [kit_libs SL TT] $macro_libs [driver_lib TT]] {
+    read_liberty -corner typ $lib
+  }
+  bar_cells
+  uplevel #0 [list source $platform/setRC.tcl]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Detailed routing, then timing extracted afresh
+proc route_and_report {} {
+  global out design platform
+  set violations [route_detailed $out/drc.rpt]
+  if {![design_is_routed]} {
+    write_db $out/failed.odb
+    error "detailed routing left unrouted nets; see $out/drc.rpt"
+  }
+  write_db $out/$design.odb
+  wire_report $out/clock_wires.txt detailed_route clock
+  wire_report $out/ring_wires.txt detailed_route ring
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/after.spef
+  load_timing $out/after.spef
+  timing_summary $out/timing.txt
+  report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
+  report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
+  report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+}
+
+# A further try at the routing after DRT-1231 (flow/retry.tcl)
+if {[info exists ::env(ROUTE_RETRY_DB)]} {
+  read_db $::env(ROUTE_RETRY_DB)
+  load_corners
+  set ::clock_tree_built 1
+  nudge_instances $::env(ROUTE_RETRY_NUDGE)
+  route_and_report
+  exit
+}
+
+# Pins in a report_check_types listing of slew and capacitance violators
+proc electrical_violators {path} {
+  set pins {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "electrical repair: can't read the line '$line' of $path"
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# Cells of the same kind (the name less its drive strength) and threshold
+# voltage with more area, smallest first, leaving out the barred ones
+proc larger_cells {master} {
+  set pattern {^([A-Z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$}
+  if {![regexp $pattern $master -> stem flavour]} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      set name [$cell getName]
+      if {![regexp $pattern $name -> cell_stem cell_flavour] || $cell_stem ne $stem || $cell_flavour ne $flavour} {
+        continue
+      }
+      if {[string match *xp*_ASAP7* $name] || [string match *x1p*_ASAP7* $name] || [regexp {^(ICG|DFFHQx4)} $name]} {
+        continue
+      }
+      dict set sizes $name [expr {[$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  if {![dict exists $sizes $master]} {
+    return {}
+  }
+  set area [dict get $sizes $master]
+  set larger {}
+  foreach {name size} [lsort -real -stride 2 -index 1 $sizes] {
+    if {$size > $area} {
+      lappend larger $name
+    }
+  }
+  return $larger
+}
+
+# Whether any pin of a net breaks its slew or capacitance limit at a corner
+proc net_over_limits {net} {
+  set path $::out/electrical_net.txt
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits -scenes {slow fast typ} -net [get_nets [$net getName]] > $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return [regexp {VIOLATED} $text]
+}
+
 set input $build/eco/$design.odb
 extract $input $out/before.spef
 read_db $input
-define_corners slow fast typ
-foreach lib $libs_slow {
-  read_liberty -corner slow $lib
-}
-foreach lib $libs_fast {
-  read_liberty -corner fast $lib
-}
-foreach lib [concat [kit_libs L TT] [kit_libs SL TT] $macro_libs [driver_lib TT]] {
-  read_liberty -corner typ $lib
-}
-bar_cells
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_corners
 load_timing $out/before.spef
 timing_summary $out/timing_before.txt
 report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold_before.txt
+
+set block [ord::get_db_block]
+set routed {}
+set instances {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] 1
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+remove_fillers
+global_route -start_incremental
+set touched {}
+
+# Slew and capacitance
+# The ECO repairs on the extraction taken before its own routing, and that
+# routing can detour a net again. Each driver of a net that still breaks
+# the slew or capacitance limit at SS, TT or FF takes the smallest larger
+# cell of its kind that clears the net, or the largest one, as long as the
+# worst setup slack at SS does not fall.
+report_check_types -max_slew -max_capacitance -violators -no_line_splits -scenes {slow fast typ} > $out/electrical_before.txt
+set drivers {}
+foreach pin [electrical_violators $out/electrical_before.txt] {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term] || ![dict exists $instances $inst_name]} {
+    error "electrical repair: no database pin for $pin"
+  }
+  set net [[[dict get $instances $inst_name] findITerm $term] getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [$iterm getInst] $net
+    }
+  }
+}
+set report [open $out/electrical_cells.txt w]
+puts $report "drivers of nets over the slew or capacitance limit after the ECO: [dict size $drivers]"
+dict for {inst net} $drivers {
+  set name [$inst getName]
+  set before [[$inst getMaster] getName]
+  set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set chosen $before
+  foreach master [larger_cells $before] {
+    replace_cell $name $master
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    if {$setup < min($setup_before, 0)} {
+      break
+    }
+    set chosen $master
+    if {![net_over_limits $net]} {
+      break
+    }
+  }
+  replace_cell $name $chosen
+  if {$chosen ne $before} {
+    dict unset routed $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+  }
+  puts $report [format "%s %s -> %s, %s" $name $before $chosen [expr {[net_over_limits $net] ? "still over" : "clear"}]]
+}
+close $report
+
+# Setup
+# The 20 worst endpoints still short of setup at SS have the drivers on
+# their worst paths sized up, one at a time, each to the one of the next
+# three larger cells of its kind that gains the most slack there, as long
+# as the worst setup slack over the block does not fall. The clock cells on
+# the path stay as they are.
+# Timing paths do not outlive a change of the netlist, so each endpoint's
+# path is found again before its drivers change.
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  lappend endpoints [get_property $path_end endpoint]
+}
+set report [open $out/setup_cells.txt w]
+puts $report "endpoints short of setup at SS after the ECO: [llength $endpoints]"
+foreach endpoint $endpoints {
+  set endpoint_name [get_full_name $endpoint]
+  set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1] 0]
+  set drivers {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend drivers [regsub {/[^/]*$} [get_full_name $pin] {}]
+    }
+  }
+  set slack_before [pin_slack $endpoint max {slow}]
+  foreach inst_name [lsort -unique $drivers] {
+    if {[pin_slack $endpoint max {slow}] >= 0} {
+      break
+    }
+    if {![dict exists $instances $inst_name]} {
+      error "setup repair: no database instance for $inst_name"
+    }
+    set inst [dict get $instances $inst_name]
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    set name [$inst getName]
+    set before [[$inst getMaster] getName]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set slack [pin_slack $endpoint max {slow}]
+    set chosen $before
+    set best $slack
+    foreach master [lrange [larger_cells $before] 0 2] {
+      replace_cell $name $master
+      set trial [pin_slack $endpoint max {slow}]
+      if {$trial > $best + 0.5 && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] >= $worst - 0.01} {
+        set chosen $master
+        set best $trial
+      }
+    }
+    replace_cell $name $chosen
+    if {$chosen ne $before} {
+      dict unset routed $name
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set touched [$iterm getNet] 1
+        }
+      }
+      puts $report [format "  %s %s -> %s" $name $before $chosen]
+    }
+  }
+  puts $report [format "%s setup %.1f -> %.1f" $endpoint_name $slack_before [pin_slack $endpoint max {slow}]]
+}
+close $report
 
 # Endpoints within the margin of a hold miss, at any corner
 set margin 5.0
@@ -77,17 +309,7 @@ foreach path [find_timing_paths -path_delay min -scenes {slow fast typ} -slack_m
 }
 set report [open $out/hold_cells.txt w]
 puts $report "endpoints within $margin ps of a hold miss after the ECO: [dict size $endpoints]"
-set block [ord::get_db_block]
-set routed {}
-set instances {}
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] 1
-  dict set instances [string map {\\ {}} [$inst getName]] $inst
-}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-remove_fillers
-global_route -start_incremental
-set touched {}
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 dict for {name pin} $endpoints {
   set hold_before [pin_slack $pin min {slow fast typ}]
@@ -163,30 +385,10 @@ foreach net [dict keys $touched] {
 puts "nets rerouted for delay cells: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-set fill {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill ${cell}_ASAP7_75t_$flavour
-  }
+fill_gaps
+write_db $out/pre_route.odb
+if {[catch {route_and_report} message]} {
+  puts "detailed routing stopped: $message"
+  route_tries $script $out/pre_route.odb $message $out
 }
-filler_placement $fill
-check_placement -verbose
-global_connect
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
-if {![design_is_routed]} {
-  write_db $out/failed.odb
-  error "detailed routing left unrouted nets; see $out/drc.rpt"
-}
-write_db $out/$design.odb
-
-# Timing after the hold ECO, extracted afresh
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/after.spef
-load_timing $out/after.spef
-timing_summary $out/timing.txt
-report_checks -scenes slow -path_delay max -group_path_count 10 -digits 1 > $out/paths_slow.txt
-report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold.txt
-report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+file delete $out/pre_route.odb
