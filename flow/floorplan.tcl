@@ -82,12 +82,34 @@ foreach ram $rams {
   }
 }
 
-# Partial-sum register files on the east edge, around mid-height
+# East pins from north to south: scan_out, the update stream, then the
+# coarse residual stream. Each stream's pins face the logic that drives
+# them, and the pins stand evenly spaced along the whole edge.
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+set east_pins [concat [bus scan_out 16] \
+  m_upd_tvalid m_upd_tready m_upd_tlast m_upd_tuser [bus m_upd_tdata 96] \
+  m_res_tvalid m_res_tready m_res_tlast [bus m_res_tdata 64]]
+set pin_step [expr {$die_height / ([llength $east_pins] + 1)}]
+proc east_pin_y {name} {
+  return [expr {$::die_height - ([lsearch -exact $::east_pins $name] + 1) * $::pin_step}]
+}
+
+# Partial-sum register files on the east edge, centred on the coarse
+# residual pins, so that the restriction accumulator and the coarse output
+# stand together in the south-east and leave the east edge north of them to
+# the update stream
 set file_width 8.36
 set file_height 28.0
 set file_pitch [expr {ceil($file_height / $row_height) * $row_height}]
 set files_x [expr {round(1000 * floor(($core_right - $file_width) / $m5_pitch) * $m5_pitch) / 1000.0}]
-set files_bottom [snap [expr {($core_bottom + $core_top) / 2 - $file_pitch}] $row_height]
+set res_middle [expr {([east_pin_y m_res_tvalid] + [east_pin_y {m_res_tdata[63]}]) / 2}]
+set files_bottom [snap [expr {$res_middle - ($file_pitch + $file_height) / 2}] $row_height]
 set files {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -110,6 +132,18 @@ proc matching {pattern} {
   set insts {}
   foreach inst [$::block getInsts] {
     if {[string match $pattern [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Instances whose names, without the netlist's escapes, match a regular
+# expression
+proc named {expression} {
+  set insts {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $expression [string map {\\ {}} [$inst getName]]]} {
       lappend insts $inst
     }
   }
@@ -268,6 +302,42 @@ foreach ram [matching *] {
 }
 fence channel [dict keys $drivers] [expr {$west_x + $ram_width}] $ram_bottom $east_x $ram_top
 
+# Update store along its pins
+# Each group of eight bits of the update FIFO's entries, with the output
+# register of those bits, is held in a region between its own pins' y and
+# the east edge, so that the store is laid out by bit in pin order. The
+# regions are inclusive: port buffers and the read selects may share them.
+proc region {name insts x1 y1 x2 y2} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells in %.3f %.3f %.3f %.3f" $name [llength $insts] $x1 $y1 $x2 $y2]
+}
+set store_density 0.5
+for {set first 0} {$first < 96} {incr first 8} {
+  set insts {}
+  for {set bit $first} {$bit < $first + 8} {incr bit} {
+    lappend insts {*}[named "^u_stream_out\\.(g_update_entry\\\[\\d+\\\]\\.stored|m_upd_tdata)\\\[$bit\\\]_reg\$"]
+  }
+  set y2 [snap [expr {[east_pin_y "m_upd_tdata\[$first\]"] + $pin_step / 2}] $row_height]
+  set y1 [snap [expr {[east_pin_y "m_upd_tdata\[[expr {$first + 7}]\]"] - $pin_step / 2}] $row_height]
+  set width [expr {[cell_area $insts] / $store_density / ($y2 - $y1)}]
+  region update_store_$first $insts [snap [expr {$core_right - $width}] $site_width] $y1 $core_right $y2
+}
+
+# Plane stream input
+# The plane stream's registers stand in one group south of the SRAM block,
+# between the products there and the ring repeaters. Left free, those of
+# the pins that face the block went round it to both ends, and their gated
+# clock branch ran from one end to the other, 125 ps after the mean.
+set stream_bottom [snap [expr {$core_bottom + $strip_height + 1 + $product_height + 0.5}] $row_height]
+set stream_top [expr {$south_top - $repeater_height}]
+region stream_in [named {^u_stream_in\..*_reg$}] $core_left $stream_bottom [expr {$bank_left - 1}] $stream_top
+
 # Pins
 # On the west and east edges a pin that faces a macro goes on M6 above its
 # obstructions, the others on M4.
@@ -287,10 +357,11 @@ proc faces_macro {y edge} {
   return 0
 }
 
-proc side_pins {edge names} {
+# Pins evenly spaced along an edge between two heights, from the top down
+proc side_pins {edge names top bottom} {
   set x [expr {$edge eq "west" ? 0 : $::die_width}]
-  set step [expr {$::die_height / ([llength $names] + 1)}]
-  set y $::die_height
+  set step [expr {($top - $bottom) / ([llength $names] + 1)}]
+  set y $top
   foreach name $names {
     set y [expr {$y - $step}]
     if {[faces_macro $y $edge]} {
@@ -301,21 +372,11 @@ proc side_pins {edge names} {
   }
 }
 
-proc bus {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
 side_pins west [concat scan_en [bus scan_in 16] \
   s_dir_tvalid s_dir_tlast s_dir_tready [bus s_dir_tdata 72] \
   rst_n clk \
-  s_plane_tvalid s_plane_tlast s_plane_tready [bus s_plane_tdata 128]]
-side_pins east [concat [bus scan_out 16] \
-  m_upd_tvalid m_upd_tready m_upd_tlast m_upd_tuser [bus m_upd_tdata 96] \
-  m_res_tvalid m_res_tready m_res_tlast [bus m_res_tdata 64]]
+  s_plane_tvalid s_plane_tlast s_plane_tready [bus s_plane_tdata 128]] $die_height 0
+side_pins east $east_pins $die_height 0
 
 # Ring pins on M5 over the SRAM block, bit 0 westmost, each output straight
 # below its input
