@@ -290,32 +290,63 @@ leaves 1.084 um on the east and 1.324 um on the north.
 
    north: ring_in over the SRAM columns, ring stage 1 strip (4.59 um high)
    +--------------------------------------------------------------+
-   |  stream input logic   |  bank column   |      lane           |
-   |  +-----+------+-----+ |  +---------+   |                     |
-   |  | MY  | chan | R0  | |  | bank 0  |   |       +----+        |
- w |  | x4  | 12um | x4  | |  | bank 1  |   |       | RF | R0     | e
-   |  +-----+------+-----+ |  | bank 2  |   |       +----+        |
-   |  plane-buffer logic   |  +---------+   |   output streams    |
+   |  direction input   | product 0 | product 4 |   lane end   |U |
+   |  beta product      +-----------+-----------+              |P |
+   |  +-----+------+-----+ +---------+                        |D |
+   |  | MY  | chan | R0  | | bank 0  |   lane                 |  |
+ w |  | x4  | 12um | x4  | | bank 1  |   (window, Jacobi,     |S | e
+   |  +-----+------+-----+ | bank 2  |    alpha)              |T |
+   |  plane stream input   +---------+   restriction  +----+  +--+
+   |  +-------+-------+   +-----------+-----------+    | RF |     |
+   |  | prod 3| prod 2|   | product 1 | product 5 |    | x2 | R0  |
    +--------------------------------------------------------------+
    south: ring_out below ring_in, ring stage 2 strip
 
 * The eight plane-buffer SRAMs form two columns of four at mid-height on the
-  west edge (x 1.08 to 46.53 um, y 61.02 to 147.42 um). The west column is
+  west edge (x 1.08 to 46.53 um, y 59.94 to 147.96 um). The west column is
   mirrored, so every pin faces the 12 um channel between the columns, which
   is a fence that takes only the drivers and hold buffers of SRAM inputs.
 * The three register-file banks are exclusive fences in one column east of
-  the SRAMs (x 52.5 to 92.9 um, y 39.2 to 169.0 um), bank 0 (plane z-1)
+  the SRAMs (x 52.5 to 92.9 um, y 38.9 to 168.8 um), bank 0 (plane z-1)
   north, bank 1 in the middle and bank 2 south, each as high as its cells
   need at 60% density. The lane is placed around them.
-* The two partial-sum SRAMs stand at the east edge (x 121.6 um, y 76.1 to
-  132.2 um), unrotated, with the output streams around them.
+* The two partial-sum SRAMs stand at the east edge (x 120.6 um, y 10.5 to
+  66.6 um), unrotated and centred on the ``m_res`` pins, so that the
+  restriction accumulator and the coarse output stream sit together in the
+  south-east. At mid-height (y 76 to 132 um), where they stood in release
+  1.0, they pushed the update store 40 um north of its pins into the lane's
+  north-east, which then carried the store, the lane's last stages and part
+  of the alpha multiplier in a strip 37 um wide and detoured the clock and
+  signal nets routed through it (run record "Closure, sixth release run
+  (release 1.0)").
+* The update FIFO stands along its own pins. Its 96 data bits form twelve
+  groups of eight, and each group's eight entry registers and output
+  register are held in an inclusive region between those pins and the east
+  edge (5.7 um wide, 8.9 to 9.2 um high, y 76.4 to 185.0 um), so that the
+  store is laid out by bit in pin order. Port buffers and the read selects
+  may share the regions.
+* The plane stream's registers (``u_stream_in``, 342 flip-flops) are held in
+  an inclusive region south of the SRAM block (x 1.1 to 51.5 um, y 35.1 to
+  56.4 um), between products 2 and 3 and the ring repeaters. Left free, the
+  registers of the pins that face the SRAM block went round it to both
+  ends, and their gated clock branch ran from one end to the other.
+* The six lane operator products have exclusive fences at 55% density, 28
+  um high: products 0 and 4 north of the bank column, 1 and 5 south of it,
+  and 2 and 3 south of the SRAM block.
 * Ring stage 1 is a fence strip along the north edge and stage 2 one along
   the south edge, both within the x range of the SRAM columns. The 288 wires
-  between them run over the SRAMs on M5 and M7, which the macros leave free.
+  between them run over the SRAMs on M5 and M7, which the macros leave free,
+  with a repeater for each wire in a strip just north and another just
+  south of the SRAM block.
 * ``ring_in`` sits on the north edge over the SRAM columns with bit 0
   westmost, and ``ring_out[i]`` straight below ``ring_in[i]``. The streams
   with ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the west edge,
-  and ``m_upd``, ``m_res`` and ``scan_out`` on the east edge.
+  evenly spaced from north to south in the order ``scan_en``, ``scan_in``,
+  ``s_dir``, ``rst_n``, ``clk``, ``s_plane``. The east edge holds, from north
+  to south, ``scan_out``, ``m_upd`` and ``m_res``, evenly spaced, so that
+  the update pins face the update store and the coarse residual pins face
+  the register files and the restriction accumulator. A side pin that faces
+  a macro is on M6, the others on M4.
 
 Signals use M2 to M7 (M1 carries only cell pins and rails). The power grid
 has followpin rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps

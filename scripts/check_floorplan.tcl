@@ -111,6 +111,45 @@ foreach name {bank_0 bank_1 bank_2} {
 }
 verdict bank_order [expr {$banks eq [lsort -integer -decreasing $banks]}] "bank 0 north, 1 middle, 2 south"
 
+# Inclusive regions of the update store and the plane stream, with their
+# registers
+set regions {stream_in}
+for {set first 0} {$first < 96} {incr first 8} {
+  lappend regions update_store_$first
+}
+foreach name $regions {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    verdict region 0 "$name missing"
+    continue
+  }
+  set count 0
+  foreach group [$region getGroups] {
+    incr count [llength [$group getInsts]]
+  }
+  verdict region [expr {[$region getRegionType] eq "INCLUSIVE" && $count > 0}] "$name [$region getRegionType], $count cells"
+}
+
+# Register files within the height of the coarse residual pins
+set res_low {}
+set res_high {}
+foreach bterm [$block getBTerms] {
+  if {[string match m_res_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend res_low [$box yMin]
+    lappend res_high [$box yMax]
+  }
+}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set ok [expr {[llength $res_low] && [$box yMin] >= [tcl::mathfunc::min {*}$res_low] && [$box yMax] <= [tcl::mathfunc::max {*}$res_high]}]
+  verdict register_files $ok [format "%s y %.2f to %.2f um, m_res pins y %.2f to %.2f um" [$inst getName] \
+    [microns [$box yMin]] [microns [$box yMax]] [microns [tcl::mathfunc::min {*}$res_low]] [microns [tcl::mathfunc::max {*}$res_high]]]
+}
+
 # Pins on their edges, ring bits in order, no pin above the top signal layer
 set die [$block getDieArea]
 set sides {}
