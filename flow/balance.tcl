@@ -487,3 +487,136 @@ proc gate_mean {registers} {
   }
   expr {$sum / [llength $registers]}
 }
+
+# Port registers still more than the limit after the mean, at the slow
+# corner, once their leaves have moved up, get a branch of their own from
+# the first buffer below their clock gate: a BUFx12 halfway between that
+# buffer and their centre, and a BUFx8 leaf at their centre. This serves a
+# group that the builder hung below a branch that runs out and back, as
+# when the registers of one gate stand at both ends of the SRAM block. The
+# branch starts below the first buffer because the gate itself is an ICGx1,
+# and a second load on it made every register behind it later. A branch is
+# undone when it leaves the port registers behind its gate further from the
+# mean than before, or when a pin on it sees more than the given clock slew.
+proc gate_branches {limit slew} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set ports [port_registers]
+  set all {}
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    lappend all $arrival
+    if {[dict exists $ports [string map {\\ {}} [$inst getName]]]} {
+      dict set late $inst $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set groups {}
+  dict for {inst arrival} $late {
+    if {$arrival - $mean > $limit} {
+      set iterm [$inst findITerm CLK]
+      dict lappend groups [$iterm getNet] $iterm
+    }
+  }
+  set master_mid [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set master_leaf [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set kept 0
+  set undone 0
+  dict for {net iterms} $groups {
+    # The branch from the leaf up to the gate's output net
+    set chain [list $net]
+    while {[set upper [net_driver_input [lindex $chain end]]] ne "NULL"} {
+      lappend chain $upper
+    }
+    set gate ""
+    foreach iterm [[lindex $chain end] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [llength $chain] < 3} {
+      continue
+    }
+    set top [lindex $chain end-1]
+    set driver ""
+    foreach iterm [$top getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set gate_ports {}
+    foreach inst [gate_registers $gate] {
+      if {[dict exists $late $inst]} {
+        lappend gate_ports [$inst findITerm CLK]
+      }
+    }
+    set before [furthest_from $gate_ports $mean]
+    set points {}
+    foreach iterm $iterms {
+      lappend points [list $iterm {*}[pin_center $iterm]]
+    }
+    lassign [centroid $points] x y
+    lassign [pin_center $driver] top_x top_y
+    set name clkgate_branch_[incr ::leaf_count]
+    set mid [odb::dbInst_create $block $master_mid ${name}_mid]
+    set mid_net [odb::dbNet_create $block ${name}_mid_net]
+    $mid_net setSigType CLOCK
+    [$mid findITerm A] connect $top
+    [$mid findITerm Y] connect $mid_net
+    $mid setLocation [expr {int(($x + $top_x) / 2)}] [expr {int(($y + $top_y) / 2)}]
+    $mid setPlacementStatus PLACED
+    set leaf [odb::dbInst_create $block $master_leaf $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $mid_net
+    [$leaf findITerm Y] connect $leaf_net
+    $leaf setLocation [expr {int($x - [$master_leaf getWidth] / 2)}] [expr {int($y - [$master_leaf getHeight] / 2)}]
+    $leaf setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    estimate_parasitics -placement
+    set after [furthest_from $gate_ports $mean]
+    set worst [expr {max([sink_slew $top], [sink_slew $mid_net], [sink_slew $leaf_net])}]
+    if {$after >= $before || $worst > $slew} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      odb::dbInst_destroy $mid
+      odb::dbNet_destroy $mid_net
+      incr undone [llength $iterms]
+      continue
+    }
+    incr kept [llength $iterms]
+    # A leaf buffer left with no load goes, and so does a branch buffer
+    # that loses its last load with it
+    while {[llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+  list kept $kept undone $undone
+}
+
+# Largest distance of the given clock pins' arrival from a mean
+proc furthest_from {iterms mean} {
+  set furthest 0
+  foreach iterm $iterms {
+    set furthest [expr {max($furthest, abs([iterm_arrival $iterm] - $mean))}]
+  }
+  return $furthest
+}

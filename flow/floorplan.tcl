@@ -329,15 +329,6 @@ for {set first 0} {$first < 96} {incr first 8} {
   region update_store_$first $insts [snap [expr {$core_right - $width}] $site_width] $y1 $core_right $y2
 }
 
-# Plane stream input
-# The plane stream's registers stand in one group south of the SRAM block,
-# between the products there and the ring repeaters. Left free, those of
-# the pins that face the block went round it to both ends, and their gated
-# clock branch ran from one end to the other, 125 ps after the mean.
-set stream_bottom [snap [expr {$core_bottom + $strip_height + 1 + $product_height + 0.5}] $row_height]
-set stream_top [expr {$south_top - $repeater_height}]
-region stream_in [named {^u_stream_in\..*_reg$}] $core_left $stream_bottom [expr {$bank_left - 1}] $stream_top
-
 # Pins
 # On the west and east edges a pin that faces a macro goes on M6 above its
 # obstructions, the others on M4.

@@ -111,9 +111,8 @@ foreach name {bank_0 bank_1 bank_2} {
 }
 verdict bank_order [expr {$banks eq [lsort -integer -decreasing $banks]}] "bank 0 north, 1 middle, 2 south"
 
-# Inclusive regions of the update store and the plane stream, with their
-# registers
-set regions {stream_in}
+# Inclusive regions of the update store, with their registers
+set regions {}
 for {set first 0} {$first < 96} {incr first 8} {
   lappend regions update_store_$first
 }
