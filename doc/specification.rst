@@ -224,7 +224,15 @@ of their own, in two passes: late ones a BUFx8 driven one buffer level
 higher, only where that level is a buffer behind the same clock gate, and
 early ones a BUFx4 below their leaf. A new leaf is undone when it takes a
 net's clock slew over 40 ps at the slow corner and over that net's slew
-before. The chains are then stitched again in the order of clock branch,
+before. Port registers still more than 30 ps after the mean then get a
+branch of their own, a BUFx12 driven from the first buffer below their
+clock gate and placed halfway to them, and a BUFx8 leaf at their centre. The
+plane stream's skid registers need it: the ``s_plane`` pins that face the
+SRAM block have their registers at both ends of the block, and the builder
+hangs the small northern group below a branch that runs south and back. A
+branch is undone when the port registers behind its gate end further from
+the mean, or when a pin on it passes 40 ps of clock slew at the slow corner.
+The chains are then stitched again in the order of clock branch,
 leaf and location, and cut into 16 chains of equal length, so that few scan
 links cross between leaves.
 
@@ -296,7 +304,7 @@ leaves 1.084 um on the east and 1.324 um on the north.
    |  | MY  | chan | R0  | | bank 0  |   lane                 |  |
  w |  | x4  | 12um | x4  | | bank 1  |   (window, Jacobi,     |S | e
    |  +-----+------+-----+ | bank 2  |    alpha)              |T |
-   |  plane stream input   +---------+   restriction  +----+  +--+
+   |  plane-buffer logic   +---------+   restriction  +----+  +--+
    |  +-------+-------+   +-----------+-----------+    | RF |     |
    |  | prod 3| prod 2|   | product 1 | product 5 |    | x2 | R0  |
    +--------------------------------------------------------------+
@@ -325,11 +333,6 @@ leaves 1.084 um on the east and 1.324 um on the north.
   edge (5.7 um wide, 8.9 to 9.2 um high, y 76.4 to 185.0 um), so that the
   store is laid out by bit in pin order. Port buffers and the read selects
   may share the regions.
-* The plane stream's registers (``u_stream_in``, 342 flip-flops) are held in
-  an inclusive region south of the SRAM block (x 1.1 to 51.5 um, y 35.1 to
-  56.4 um), between products 2 and 3 and the ring repeaters. Left free, the
-  registers of the pins that face the SRAM block went round it to both
-  ends, and their gated clock branch ran from one end to the other.
 * The six lane operator products have exclusive fences at 55% density, 28
   um high: products 0 and 4 north of the bank column, 1 and 5 south of it,
   and 2 and 3 south of the SRAM block.
