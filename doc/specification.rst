@@ -224,9 +224,10 @@ of their own, in two passes: late ones a BUFx8 driven one buffer level
 higher, only where that level is a buffer behind the same clock gate, and
 early ones a BUFx4 below their leaf. A new leaf is undone when it takes a
 net's clock slew over 40 ps at the slow corner and over that net's slew
-before. Port registers still more than 30 ps after the mean then get a
-branch of their own, a BUFx12 driven from the first buffer below their
-clock gate and placed halfway to them, and a BUFx8 leaf at their centre. The
+before. Port registers still more than 15 ps after the mean then get a
+branch of their own for each clock gate and 20 um square, a BUFx12 driven
+from the first buffer below their gate and placed halfway to them, and a
+BUFx8 leaf at their centre. The
 plane stream's skid registers need it: the ``s_plane`` pins that face the
 SRAM block have their registers at both ends of the block, and the builder
 hangs the small northern group below a branch that runs south and back. A

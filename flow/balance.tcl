@@ -490,8 +490,9 @@ proc gate_mean {registers} {
 
 # Port registers still more than the limit after the mean, at the slow
 # corner, once their leaves have moved up, get a branch of their own from
-# the first buffer below their clock gate: a BUFx12 halfway between that
-# buffer and their centre, and a BUFx8 leaf at their centre. This serves a
+# the first buffer below their clock gate, one for each gate and 20 um
+# square: a BUFx12 halfway between that buffer and their centre, and a BUFx8
+# leaf at their centre. This serves a
 # group that the builder hung below a branch that runs out and back, as
 # when the registers of one gate stand at both ends of the SRAM block. The
 # branch starts below the first buffer because the gate itself is an ICGx1,
@@ -515,33 +516,49 @@ proc gate_branches {limit slew} {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+  # Late port registers by clock gate and 20 um square, each with the net
+  # just below its gate's first buffer
+  set step [expr {round(20 * [$block getDbUnitsPerMicron])}]
+  set tops {}
   set groups {}
   dict for {inst arrival} $late {
-    if {$arrival - $mean > $limit} {
-      set iterm [$inst findITerm CLK]
-      dict lappend groups [$iterm getNet] $iterm
+    if {$arrival - $mean <= $limit} {
+      continue
     }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {![dict exists $tops $net]} {
+      set chain [list $net]
+      while {[set upper [net_driver_input [lindex $chain end]]] ne "NULL"} {
+        lappend chain $upper
+      }
+      set gate ""
+      foreach driver [[lindex $chain end] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      dict set tops $net [expr {$gate eq "" || [llength $chain] < 3 ? {} : [list $gate [lindex $chain end-1]]}]
+    }
+    if {![llength [dict get $tops $net]]} {
+      continue
+    }
+    lassign [pin_center $iterm] x y
+    dict lappend groups [concat [dict get $tops $net] [expr {$x / $step}] [expr {$y / $step}]] [list $iterm $net]
   }
   set master_mid [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set master_leaf [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set kept 0
   set undone 0
-  dict for {net iterms} $groups {
-    # The branch from the leaf up to the gate's output net
-    set chain [list $net]
-    while {[set upper [net_driver_input [lindex $chain end]]] ne "NULL"} {
-      lappend chain $upper
+  dict for {key members} $groups {
+    lassign $key gate top
+    set iterms {}
+    set olds {}
+    foreach member $members {
+      lappend iterms [lindex $member 0]
+      dict set olds [lindex $member 1] 1
     }
-    set gate ""
-    foreach iterm [[lindex $chain end] getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq "" || [llength $chain] < 3} {
-      continue
-    }
-    set top [lindex $chain end-1]
     set driver ""
     foreach iterm [$top getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -584,7 +601,8 @@ proc gate_branches {limit slew} {
     set after [furthest_from $gate_ports $mean]
     set worst [expr {max([sink_slew $top], [sink_slew $mid_net], [sink_slew $leaf_net])}]
     if {$after >= $before || $worst > $slew} {
-      foreach iterm $iterms {
+      foreach member $members {
+        lassign $member iterm net
         $iterm disconnect
         $iterm connect $net
       }
@@ -598,15 +616,17 @@ proc gate_branches {limit slew} {
     incr kept [llength $iterms]
     # A leaf buffer left with no load goes, and so does a branch buffer
     # that loses its last load with it
-    while {[llength [$net getITerms]] == 1} {
-      set driver [[lindex [$net getITerms] 0] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        break
+    foreach net [dict keys $olds] {
+      while {[llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
       }
-      set above [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $above
     }
   }
   list kept $kept undone $undone

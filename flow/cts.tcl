@@ -170,7 +170,7 @@ foreach pass {1 2} {
   puts "port registers on leaves of their own: [port_leaves 15 40]"
   read_sdc $sdc_func
 }
-puts "port registers on branches of their own: [gate_branches 30 40]"
+puts "port registers on branches of their own: [gate_branches 15 40]"
 read_sdc $sdc_func
 estimate_parasitics -placement
 tree_figures $out/tree.txt slow
