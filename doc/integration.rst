@@ -109,7 +109,8 @@ Order    Pins                                 Dir  Width  Layer  y (um)
 162-225  ``s_plane_tdata[64]`` to ``[127]``                M4     58.956 to 0.924
 =======  ===================================  ===  =====  =====  ===================
 
-East edge, 183 pins at about 1.131 um (1.088 to 1.152 um after snapping):
+East edge, 183 pins at about 1.131 um (1.088 to 1.156 um after snapping).
+The two partial-sum SRAMs stand behind ``m_res_tdata[5]`` to ``[55]``:
 
 =======  ===================================  ===  =====  =====  ===================
 Order    Pins                                 Dir  Width  Layer  y (um)
@@ -119,12 +120,13 @@ Order    Pins                                 Dir  Width  Layer  y (um)
 18       ``m_upd_tready``                     in   1      M4     187.788
 19       ``m_upd_tlast``                      out  1      M4     186.636
 20       ``m_upd_tuser``                      out  1      M4     185.532
-21-66    ``m_upd_tdata[0]`` to ``[45]``       out  96     M4     184.380 to 133.500
-67-116   ``m_upd_tdata[46]`` to ``[95]``                   M6     132.368 to 76.944
-117      ``m_res_tvalid``                     out  1      M6     75.792
+21-116   ``m_upd_tdata[0]`` to ``[95]``       out  96     M4     184.380 to 76.908
+117      ``m_res_tvalid``                     out  1      M4     75.804
 118      ``m_res_tready``                     in   1      M4     74.652
 119      ``m_res_tlast``                      out  1      M4     73.548
-120-183  ``m_res_tdata[0]`` to ``[63]``       out  64     M4     72.396 to 1.116
+120-124  ``m_res_tdata[0]`` to ``[4]``        out  64     M4     72.396 to 67.884
+125-175  ``m_res_tdata[5]`` to ``[55]``                   M6     66.768 to 10.192
+176-183  ``m_res_tdata[56]`` to ``[63]``                  M4     9.036 to 1.116
 =======  ===================================  ===  =====  =====  ===================
 
 The ring pins are on M5, 0.024 um wide and 0.100 um deep, at a pitch of

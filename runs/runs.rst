@@ -252,6 +252,52 @@ bench's figures are in the second table.
      -
      - Closure, trials on the congestion at the lane's north-east
 
+   * - release 1.1 baseline: release 1.0's flow to global route (this machine, eight and four threads)
+     - global route
+     - -28.2
+     - -203
+     - -16.5 (FF)
+     - 0
+     -
+     -
+     - Release 1.1, trials at global route on the east floorplan
+   * - trial 1: register files at the coarse residual pins, update store by bit (five threads)
+     - global route
+     - -0.6
+     - -0.6
+     - +9.2 (FF)
+     - 0
+     -
+     -
+     - Release 1.1, trials at global route on the east floorplan
+   * - trial 2: trial 1 with the stream pins regrouped round the SRAM block (five threads)
+     - global route
+     - -191.2
+     - -24,721
+     - -11.6 (FF)
+     - 0
+     -
+     -
+     - Release 1.1, trials at global route on the east floorplan
+   * - trial 3: trial 1 with the plane stream's registers south of the SRAM block (six threads)
+     - global route
+     - -52.8
+     - -664
+     - +5.6 (FF)
+     - 0
+     -
+     -
+     - Release 1.1, trials at global route on the east floorplan
+   * - trial 4: trial 1 with the skid registers south of the SRAM block (six threads)
+     - clock tree; route stage stopped
+     - -88.2
+     - -3,039
+     - -14.4 (FF)
+     -
+     -
+     -
+     - Release 1.1, trials at global route on the east floorplan
+
 .. list-table::
    :header-rows: 1
 
