@@ -155,6 +155,63 @@ proc net_over_limits {net} {
   return [regexp {VIOLATED} $text]
 }
 
+# A copy of a driver, on the same inputs, takes the half of its net's loads
+# farthest from it, placed at their centre. Undone when the worst setup
+# slack at SS falls below the given figure and zero. Returns the copy and
+# its net, or nothing.
+proc split_loads {inst net setup_floor} {
+  set block [ord::get_db_block]
+  lassign [pin_center $inst] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_center $iterm] x y
+      lappend sinks [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return {}
+  }
+  set far [lrange [lsort -real -index 1 $sinks] [expr {[llength $sinks] / 2}] end]
+  set name split_[incr ::split_count]
+  set master [$inst getMaster]
+  set clone [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$inst getITerms] {
+    set copy [$clone findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      $copy connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $copy connect $output
+    }
+  }
+  set points {}
+  foreach item $far {
+    lappend points [lrange $item 2 3]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  $clone setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $clone setPlacementStatus PLACED
+  foreach item $far {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < min($setup_floor, 0)} {
+    foreach item $far {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $output
+    return {}
+  }
+  return [list $clone $output]
+}
+set split_count 0
+
 set input $build/eco/$design.odb
 extract $input $out/before.spef
 read_db $input
@@ -179,7 +236,8 @@ set touched {}
 # routing can detour a net again. Each driver of a net that still breaks
 # the slew or capacitance limit at SS, TT or FF takes the smallest larger
 # cell of its kind that clears the net, or the largest one, as long as the
-# worst setup slack at SS does not fall.
+# worst setup slack at SS does not fall. A net still over then has its
+# farther half of loads taken by a copy of its driver.
 report_check_types -max_slew -max_capacitance -violators -no_line_splits -scenes {slow fast typ} > $out/electrical_before.txt
 set drivers {}
 foreach pin [electrical_violators $out/electrical_before.txt] {
@@ -223,36 +281,56 @@ dict for {inst net} $drivers {
       }
     }
   }
-  puts $report [format "%s %s -> %s, %s" $name $before $chosen [expr {[net_over_limits $net] ? "still over" : "clear"}]]
+  set split ""
+  if {[net_over_limits $net]} {
+    set split [split_loads $inst $net $setup_before]
+  }
+  if {$split ne ""} {
+    lassign $split clone output
+    foreach iterm [$clone getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+    dict set touched $net 1
+    set clear [expr {![net_over_limits $net] && ![net_over_limits $output]}]
+    puts $report [format "%s %s -> %s, loads split with %s, %s" $name $before $chosen [$clone getName] [expr {$clear ? "clear" : "still over"}]]
+  } else {
+    puts $report [format "%s %s -> %s, %s" $name $before $chosen [expr {[net_over_limits $net] ? "still over" : "clear"}]]
+  }
 }
 close $report
 
 # Setup
-# The 20 worst endpoints still short of setup at SS have the drivers on
-# their worst paths sized up, one at a time, each to the one of the next
-# three larger cells of its kind that gains the most slack there, as long
-# as the worst setup slack over the block does not fall. The clock cells on
-# the path stay as they are.
+# The 20 worst endpoints within 20 ps of a setup miss at SS have the drivers
+# on their worst paths sized up, one at a time from the endpoint back, each
+# to the one of the next three larger cells of its kind that gains the most
+# slack there, until the endpoint has 20 ps, as long as the worst setup
+# slack over the block does not fall. The margin covers what the routing of
+# the changed nets takes back: in the first release 1.1 run, one endpoint
+# sized to +6.7 ps read -18.1 ps after that routing. The clock cells on the
+# path stay as they are.
+set setup_margin 20.0
 # Timing paths do not outlive a change of the netlist, so each endpoint's
 # path is found again before its drivers change.
 set endpoints {}
-foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 20 -endpoint_path_count 1] {
   lappend endpoints [get_property $path_end endpoint]
 }
 set report [open $out/setup_cells.txt w]
-puts $report "endpoints short of setup at SS after the ECO: [llength $endpoints]"
+puts $report "endpoints within $setup_margin ps of a setup miss at SS after the ECO: [llength $endpoints]"
 foreach endpoint $endpoints {
   set endpoint_name [get_full_name $endpoint]
   set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow -group_path_count 1] 0]
   set drivers {}
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      lappend drivers [regsub {/[^/]*$} [get_full_name $pin] {}]
+      dict set drivers [regsub {/[^/]*$} [get_full_name $pin] {}] 1
     }
   }
   set slack_before [pin_slack $endpoint max {slow}]
-  foreach inst_name [lsort -unique $drivers] {
-    if {[pin_slack $endpoint max {slow}] >= 0} {
+  foreach inst_name [dict keys $drivers] {
+    if {[pin_slack $endpoint max {slow}] >= $setup_margin} {
       break
     }
     if {![dict exists $instances $inst_name]} {
@@ -363,7 +441,8 @@ dict for {name pin} $endpoints {
 }
 close $report
 
-# Only the new cells move
+# Only the new cells move. Copies of drivers inside a fence join it.
+puts "buffers joining fences: [join_fences]"
 foreach inst [$block getInsts] {
   if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
