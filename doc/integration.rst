@@ -72,10 +72,28 @@ and lists the two slacks of every port at every corner (setup and hold at
 the inputs, maximum and minimum clock-to-output at the outputs). The
 differences between black box and flat timing are listed in the read-back
 record. The timing model carries no derates, so under the SDC's derates its
-input checks read optimistic, by up to 32 ps for setup and 59 ps for hold at
-SS on the release database (run record "Hand-off views, read back on the
-release database"). A top should apply its own derates to the tile's arcs or
-time the tile flat from the netlist and SPEF.
+input checks read optimistic, by up to 42.8 ps for setup and 38.8 ps for
+hold at SS in release 1.1 (run record "Release 1.1 runs").
+
+The hold figure is the derate inside the tile. On the first release 1.1
+run's views, the flat block's hold slack at each input fell by 23.3 to 34.8
+ps when the SDC's derates were applied, and that fall is 5.1% of the data
+arrival at the input's register (the input delay, counted from the mean
+clock arrival, plus the path and its hold cells) plus 0.4% of the register's
+clock arrival, within 2 ps over all 511 inputs. Without derates the black
+box differs from the flat block by -13.2 to +8.7 ps. In the third release
+run of release 1.0 the difference reached 59.2 ps and in the sixth 38.6 ps:
+the mean clock arrival, from which every input delay counts, fell from
+458.6 to 410.4 ps between them, and the inputs' hold cells with it, which
+fits the 5% law, but the third run's databases were not kept, so this was
+not measured on them. The maximum clock-to-output differs by 10.0 to 12.1
+ps at SS because the model gives every output the latest arc.
+
+A top that times the tile through its Liberty must therefore add the
+derates itself: 5% early on the data arrival at each input and 5% late on
+the clock, about 35 ps of hold at SS on the inputs, and it must allow 12 ps
+on the maximum clock-to-output at SS. Otherwise it should time the tile
+flat from the netlist and SPEF.
 
 Pins
 ----
@@ -154,27 +172,26 @@ Shift mode clocks it at 5 ns with the same uncertainties (functional and
 shift constraints, section Clock). The tree is built inside the block from
 that pin, with each clock gate at the centre of its registers and no delay
 chains after the build (Specification of smg_tile, section Clocks, modes
-and scan). The figures below come from the sixth release run (run record
-"Closure, sixth release run (release 1.0)"): the mean arrival and the port
-registers from the sign-off on extracted parasitics, and the range at SS
-from the tree stage's placement estimate at the stage's end, with the 5%
-late derate. The range at TT and FF was not read.
+and scan). The figures below come from the second release 1.1 run (run
+record "Release 1.1 runs"): the mean arrival and the port registers from
+the sign-off on extracted parasitics, and the range at SS from the tree
+stage's placement estimate at the stage's end, with the 5% late derate. The
+range at TT and FF was not read.
 
 =======  ===============================  ===========================  ======================================
 Corner   Mean arrival at the registers    Earliest to latest register  Port registers, furthest from the mean
 =======  ===============================  ===========================  ======================================
-SS       410.4 ps                         390.8 to 491.8 ps            34.0 ps
-TT       302.9 ps                         not read                     33.8 ps
-FF       241.9 ps                         not read                     35.8 ps
+SS       383.7 ps                         370.2 to 446.1 ps            54.5 ps
+TT       283.6 ps                         not read                     46.0 ps
+FF       226.7 ps                         not read                     40.9 ps
 =======  ===============================  ===========================  ======================================
 
-The sign-off holds the port registers within 47 ps (5% of the period) of the
-mean arrival, which all 1,150 port registers meet at every corner in the
-sixth release run; the furthest are skid registers of the stream input,
-late by up to 35.8 ps. In the same run, 7 clock pins of lane registers see
-a clock slew of up to 141.0 ps at TT against the sign-off's 60 ps, on leaf
-nets that the router detoured round the congestion at the block's
-north-east; no port register is among them.
+The sign-off holds the port registers within 47 ps (5% of the period) of
+the mean arrival. At SS four of the 1,150 miss it: skid registers of the
+plane stream beside their clock gate, east of the SRAM block, the latest
+(``u_stream_in.skid_beat[11]``) 54.5 ps after the mean, which is an input
+register. Their inputs therefore see up to about 8 ps less hold margin than
+the budget assumes. No clock pin sees more than 41.4 ps of clock slew at TT.
 
 Port timing
 -----------
@@ -258,10 +275,9 @@ Every flip-flop is a scan flip-flop in one of 16 chains. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` high selects shift
 in every chain and opens every clock gate. In functional mode ``scan_en``
 must be held low, which the functional SDC assumes. Every SDFH stage
-inverts, which makes a chain of odd length inverting. In the sixth release
-run, chains 0 to 14 hold 707 flip-flops each and invert, and chain 15 holds
-708 and does not invert (run record "Closure, sixth release run (release
-1.0)"). The chain order,
+inverts, which makes a chain of odd length inverting. In the second
+release 1.1 run, chains 0 to 14 hold 707 flip-flops each and invert, and
+chain 15 holds 708 and does not invert (run record "Release 1.1 runs"). The chain order,
 length and inversion of each chain are in the clock-tree stage's chain
 report (``build/smg_tile/cts/scan_chains.txt``). The chains exist only in
 the layout. The RTL drives ``scan_out`` low, and an RTL simulation of the
@@ -295,8 +311,8 @@ their M4 pins.
 ================================  ==================================================
 Figure                            Value
 ================================  ==================================================
-power of one tile, workload       113.2 mW (clock 7.3, registers 8.9, logic 25.2, SRAMs 71.8), sixth release run
-static IR drop, own share         2.89% on VDD, 2.97% on VSS (20.8 mV), sixth release run
+power of one tile, workload       109.8 mW (clock 6.2, registers 8.7, logic 23.2, SRAMs 71.8), second release 1.1 run
+static IR drop, own share         3.08% on VDD (21.6 mV), 2.90% on VSS, second release 1.1 run
 ================================  ==================================================
 
 The IR drop counts from the M8 and M9 pins, and the drop in the top's grid
@@ -343,13 +359,14 @@ should therefore feed deep bricks and keep ``s_plane_tvalid`` high.
 Timing through the SRAMs rests on their typical-only views derated by 10%,
 and every Liberty's figures on those paths are estimates.
 
-The block is not signed off. Three sign-off rows are open (sixth release
-run): setup at SS misses by up to 47.3 ps at 10 endpoints, nine inside the
-lane and one at the input ``m_upd_tready`` (-0.2 ps against its 375 ps
-budget); 11 pins break the slew limit at SS; and 7 lane clock pins see up
-to 141.0 ps of clock slew at TT. All three lie at the block's north-east
-routing congestion, or on one ring wire over the SRAM block, and none
-changes a port budget beyond the ``m_upd_tready`` figure above.
+The block is not signed off. Four sign-off rows are open (second release
+1.1 run): four port registers of the plane stream's skid buffer are up to
+54.5 ps from the mean clock arrival at SS against 47 ps; the static IR drop
+on VDD reaches 3.08% at the upper partial-sum SRAM against 3%, so the top's
+share of the drop budget there is 0.08 points smaller; 10 M4 spacing
+markers lie between wire stubs on unloaded register-file pins and passing
+wires; and 28 M4.S.2 markers lie at the write-data pins of the top west
+SRAM. Setup, hold, slew, capacitance and clock slew pass at every corner.
 
 What was checked
 ----------------
@@ -357,28 +374,26 @@ What was checked
 =================================  ===================================================  ======
 Check                              What it holds                                        Result
 =================================  ===================================================  ======
-``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: setup, slew and clock slew open, 26 checks pass (sixth release run)
+``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: port skew, IR drop, routing rules and DRC open, the rest passes (second release 1.1 run)
                                    LVS, power, IR drop, slack, clocks, electrical, DRC
 bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
                                    every cycle
-own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (run record "Closure, sixth release run (release 1.0)")
+own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (run record "Release 1.1 runs")
                                    chains, targets and floorplan checks, each also on
                                    its planted fault
-view read-back (``make views``)    views against the database, black box against flat   passes; differences in the run record "Hand-off views, read back on the release database"
+view read-back (``make views``)    views against the database, black box against flat   passes; differences in the section Hand-off views above
                                    timing, and ``make views-fault``, where a halved SS
                                    Liberty must fail
 =================================  ===================================================  ======
 
 Inside the block, the worst setup and hold slack after extraction are
--47.3 ps for setup at SS (10 endpoints, one of them the input
-``m_upd_tready`` at -0.2 ps), and +31.1, +21.9 and +11.2 ps for hold at
-SS, TT and FF (sixth release run). Eleven pins break the 320 ps slew limit
-at SS, and one of them, the ring wire into ``ring_repeater_south_55``,
-also at TT and FF; none is a port.
++8.6 ps for setup at SS, and +24.9, +18.4 and +5.4 ps for hold at SS, TT
+and FF (second release 1.1 run). No pin breaks the slew or capacitance
+limit.
 
 What was not checked: capture mode of the scan chains (only shift is
 simulated), DRC over the whole die (``signoff`` drc judges a sample of
-windows, 59 of 294 in the sixth release run), DRC and LVS of
+windows, 59 of 294 in each run, drawn with a weight on wiring), DRC and LVS of
 instances placed side by side in the top, and a separate extraction per
 corner, which the kit cannot give. The own checks are described in the
 verification document (Verification, section Own checks).

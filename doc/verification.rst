@@ -117,8 +117,10 @@ Check                                  What it holds                            
 ``model/test_model.py``                the model against hand-worked numbers          ties rounded up instead of to even
 ``scripts/xcheck.sh``                  no control output unknown after reset          update valid without its reset
                                        (four-state Icarus)
-``scripts/check_floorplan.tcl``        utilization, orientations, keep-outs, fences,  a partial-sum SRAM mirrored
-                                       pin sides, ring order, layers, scan chains
+``scripts/check_floorplan.tcl``        utilization, orientations, keep-outs, fences,  a partial-sum SRAM mirrored; the update
+                                       the update store's regions, the partial-sum    store regions and the partial-sum SRAMs'
+                                       SRAMs beside the ``m_res`` pins, pin sides,    place were also seen to fail once, on
+                                       ring order, layers, scan chains                release 1.0's floorplan
 ``scripts/check_targets.tcl``          aspect, SLVT share, register-file banks and    a bank flip-flop moved out of its fence
                                        ring stages in their fences, ring strips on
                                        their edges, no multicycle path

@@ -182,8 +182,16 @@ the gate's own output and judged only the moved registers: on trial 1's
 placement it kept the 13 northern registers but slowed the ICGx1's output
 for the whole group, and the port registers ended 164.4 ps from the mean
 at the tree's end (87.3 ps after the tree's own steps).
-The version in the flow starts below the first buffer and judges every port
-register behind the gate.
+A second version started below the first buffer and judged every port
+register behind the gate; at 30 ps per leaf net it left two copies of a
+wide leaf of the northern group out, which ended 53.5 ps after the mean.
+The version in the flow takes every late port register from 15 ps, grouped
+by clock gate and 20 um square, and on trial 1's placement kept 17 of 24
+and ended at 35.4 ps, with -6.0 ps of setup at GR, clock slew of 51.3 ps
+and no slew miss (release run records "Release 1.1 runs"). A test of each
+group on its own distance, with the gate's other port registers no more
+than 2 ps further out, was tried after the release runs and kept only 2 of
+24 branches; it is not in the flow.
 
 Power grid
 ----------
@@ -202,12 +210,17 @@ What was not done
 -----------------
 
 - The clock nets are still routed in one global route with the signal
-  nets. A global route of the clock nets alone (``set_nets_to_route``) was
-  tried on trial 1's tree database: the clock nets' routes were not kept
-  when the signal nets were routed afterwards, and the clock nets came out
-  no shorter. With the corner cleared no clock net detours, so the release
-  flow keeps one global route and the report that shows each clock net's
-  wire against its pins.
+  nets. A global route of the clock nets alone (``set_nets_to_route``),
+  then one of the signal nets, was tried in a scratch session on trial 1's
+  tree database: the second route changed the clock nets' routes as well
+  (``clknet_2_0__leaf_u_lane.g_operator_product[0].u_product.stage1_clk``
+  went from 138.5 um alone to 152.2 um), so the clock routes are not kept
+  that way. On the tree database of the flow as released, both steps of
+  that session and the stage's one global route of all nets alike left no
+  clock net over twice its spanning tree. With the corner cleared no clock
+  net detours, so the flow keeps one global route, and the route, ECO and
+  hold stages report each clock net's and each ring wire's routed length
+  against its pins.
 - The leaf clustering and levels of the tree were not revisited, and what
   limits the insertion delay (about 410 ps at SS) was not recorded.
 - Trial B's other two side effects (79 read-select slew pins of bank 1 and

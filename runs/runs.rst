@@ -298,6 +298,25 @@ bench's figures are in the second table.
      -
      - Release 1.1, trials at global route on the east floorplan
 
+   * - first release 1.1 run (commit d444dda, uninterrupted)
+     - detailed route, ECO, hold, finish, full sign-off, views
+     - -18.1 (sign-off)
+     - -41.0 (sign-off)
+     - +23.2 (SS), +18.2 (TT), +6.0 (FF)
+     - 0
+     - 10 routing markers, 28 deck markers
+     - 12,159 (86,828 cells)
+     - Release 1.1 runs
+   * - second release 1.1 run (commit 06154c3, uninterrupted; release 1.1)
+     - detailed route, ECO, hold, finish, full sign-off, views
+     - +8.6 (sign-off)
+     - 0.0 (sign-off)
+     - +24.9 (SS), +18.4 (TT), +5.4 (FF)
+     - 0
+     - 10 routing markers, 28 deck markers
+     - 12,160 (86,829 cells)
+     - Release 1.1 runs
+
 .. list-table::
    :header-rows: 1
 

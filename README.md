@@ -10,49 +10,47 @@ step east, and a restriction brick sends the residual restricted to the
 coarse grid by full weighting. A 288-bit halo ring of the interconnect
 passes north to south through two register stages.
 
-<img src="doc/images/routed.png" width="260" alt="Routed smg_tile, metal M3 to M9: dense M5 over the SRAM block on the west, M8 and M9 power straps across the block, pins on all four edges">
+<img src="doc/images/routed.png" width="260" alt="Routed smg_tile, metal M3 to M9: dense M5 over the SRAM block on the west, the two partial-sum SRAMs at the south-east, M8 and M9 power straps across the block, pins on all four edges">
 
-The picture is the routed block of the sixth release run (run record
-"Closure, sixth release run (release 1.0)" in `runs/`), with metal from M3
-up. The M5 on the west runs over the SRAM block, where the ring's wires and
-the SRAM pin connections cross, and the M8 and M9 straps over the whole
-block are its power pins. The stream pins are on the west and east edges
-and the ring pins on the north and south.
+The picture is the routed block of the second release 1.1 run (run record
+"Release 1.1 runs" in `runs/`), with metal from M3 up. The M5 on the west
+runs over the SRAM block, where the ring's wires and the SRAM pin
+connections cross; the partial-sum SRAMs stand at the south-east, behind
+the coarse residual pins, and the update store along its pins north of
+them. The M8 and M9 straps over the whole block are its power pins.
 
-**Release 1.0 is not signed off.** `make signoff` at twelve threads from a
-clean checkout of 6761485 ran uninterrupted to GDS, views and own checks in
-2 h 35 min; its sign-off failed only on the faults check, because the
-machine's Python had no pytest (listed below among the tools). With pytest
-installed, the same sign-off on the same build folder gave:
+**Release 1.1 is not signed off.** `make signoff` at twelve threads from a
+clean checkout of 06154c3 ran uninterrupted to GDS, views and own checks in
+1 h 36 min. Its sign-off gave:
 
 ```
-SIGNOFF OPEN smg_tile (not signed off): 26 passed; open: slack, clocks, electrical
+SIGNOFF FAIL smg_tile (not signed off): 22 passed; failed: routing, ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
 ```
 
-Hold at every corner, port skew, capacitance, DRC, equivalence, LVS,
-routing, power and IR drop pass; every own check passes and fails on its
-planted fault. Three rows stay open in `signoff/pending`, each after three
-or more attempts:
+Setup, hold, slew, capacitance and clock slew now pass at every corner;
+the slack, electrical and clocks checks fail there only on the rows that
+release 1.0 left in `signoff/pending` for setup, slew and clock slew, under
+which nothing fails any more. Every own check passes and fails on its
+planted fault. Four misses are new, and stand in `signoff/pending`, each at
+its first attempt:
 
-| Row | Figure at sign-off (sixth release run) | Attempts |
+| Row | Figure at sign-off (second release 1.1 run) | Cause |
 |---|---|---|
-| setup at SS | -47.3 ps, 10 of 23,392 endpoints (91.6 ps in all), inside the lane from `u_alpha.product[1]` to `update_u[4]` | 5 (-113.5, -129.3, -81.9, -72.5 ps before) |
-| slew | 11 pins over 320 ps at SS (worst 437.6 ps), 1 at TT and FF (a ring wire) | 5 (167, 11, 6, 5 pins at SS before) |
-| clock slew at TT | up to 141.0 ps against 60 ps at 7 lane registers | 4 (73.5, 44, 157.5, 64.8 ps before) |
+| port skew at SS | 54.5 ps against 47.05 ps, 4 of 1,150 port registers (46.0 ps at TT, 40.9 ps at FF pass) | skid registers beside their clock gate, late on a copy of a wide leaf; the tree stage's branch step undid their branch |
+| static IR drop, VDD | 3.08% against 3% at the upper partial-sum SRAM | the register files' new south-east position; not traced further |
+| routing rules on M4 | 10 markers at the upper register file's west pins | stubs on unloaded read-data pins, drawn after routing, against wires passing them |
+| DRC, M4.S.2 | 28 markers at the top west SRAM's write-data pins | not traced; the SRAM block is as in release 1.0, whose sign-off judged other windows |
 
-The clock slew and ten of the eleven slew pins have one traced cause: the
-global route detours nets round the routing congestion at the lane's
-north-east (x 92 to 130 um, y 150 to 208 um). The eleventh slew pin is on
-a ring wire detoured over the SRAM block, and the worst setup path ends in
-the same corner, with its capture clock 69.8 ps before its launch clock.
-The detoured leaf clock nets carry 3 to 4 times the wire of their pins'
-box; the flow neither keeps the clock nets out of that
-detour nor repairs slew after routing. Two placement trials were judged at
-global route after the release (record "Closure, trials on the congestion
-at the lane's north-east"): moving the lane's alpha multiplier into a
-region south of that corner clears it and the clock detours there, but
-costs port skew at the tree stage and setup at global route, so the flow
-of release 1.0 does not include it.
+Release 1.1 closes the three rows that release 1.0 left open. Their cause
+was the congestion in the lane's north-east, where the partial-sum SRAMs at
+mid-height on the east edge pushed the update store 40 um north of its
+pins. The SRAMs now stand at the south-east, centred on the `m_res` pins,
+and the update store is held by bit along the `m_upd` pins; the global
+route then needs 3 extra iterations instead of 33 and detours no clock net
+(record "Release 1.1, trials at global route on the east floorplan"). The
+hold stage now repairs slew, capacitance and setup after the ECO's routing,
+and both routing stages retry on DRT-1231. Release 1.0 stays buildable from
+fcd1ab4 (tag `v1.0`); release 1.1 is tagged `v1.1`.
 
 ## RTL freeze and outline
 
@@ -70,18 +68,18 @@ of cells and macros at 52% utilization, with the height 1.6 times the width:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps, SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | worst setup slack -47.3 ps at SS after extraction (10 of 23,392 endpoints, 91.6 ps in all); +136.2 ps at TT, +199.0 ps at FF | sixth release run, sign-off |
-| Hold | met at FF and SS, 8 ps uncertainty | met at SS, TT and FF in both modes (+31.1, +21.9, +11.2 ps) | sixth release run, sign-off |
-| Throughput | at least 0.70 interior updates per cycle | 703 per thousand cycles over two 64-plane bricks, on the RTL and on the final routed netlist | bench, workload run; sign-off gate simulation of the sixth release run |
+| Clock | 941 ps, SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | worst setup slack +8.6 ps at SS after extraction; +164.4 ps at TT, +220.9 ps at FF | second release 1.1 run, sign-off |
+| Hold | met at FF and SS, 8 ps uncertainty | met at SS, TT and FF in both modes (+24.9, +18.4, +5.4 ps) | second release 1.1 run, sign-off |
+| Throughput | at least 0.70 interior updates per cycle | 703 per thousand cycles over two 64-plane bricks, on the RTL and on the final routed netlist | bench, workload run; sign-off gate simulation of the second release 1.1 run |
 | Direction beat to update beat | at most 15 cycles | 14 | bench, workload run |
 | Ring latency | exactly 2 cycles | 2 | bench, every run |
-| Cells | about 50,000 placed (estimate) | 78,809 synthesized, 90,570 placed (clock tree, repair and hold buffers included) | sixth release run, sign-off |
-| Outline | 1.6 times taller than wide, 52% starting utilization | 130.090 x 208.144 um die (1.600), 52.1% at the floorplan, 60.4% at the end | sixth release run, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 28% of cells | 2.3% (2,128 of 90,570 cells) | sixth release run, `scripts/check_targets.tcl` |
-| Static IR drop | within 3% per rail | 2.97% on VSS, 2.89% on VDD, at 113.2 mW on the workload | sixth release run, sign-off |
-| Routing layers | M1 to M7 for signals | M2 to M7, no signal above M7 | sixth release run, sign-off |
-| Clock at the port registers | within 47 ps of the mean arrival (sign-off) | up to 34.0 ps at SS, 33.8 ps at TT, 35.8 ps at FF; none of 1,150 port registers over (75.2 ps in the third release run) | sixth release run, sign-off |
-| Clock slew | at most 60 ps at TT (sign-off) | up to 141.0 ps at 7 lane registers (64.8 ps in the third release run) | sixth release run, sign-off |
+| Cells | about 50,000 placed (estimate) | 78,809 synthesized, 86,829 placed (clock tree, repair and hold buffers included) | second release 1.1 run, sign-off |
+| Outline | 1.6 times taller than wide, 52% starting utilization | 130.090 x 208.144 um die (1.600), 52.1% at the floorplan, 59.0% at the end | second release 1.1 run, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 28% of cells | 1.1% (976 of 86,829 cells) | second release 1.1 run, `scripts/check_targets.tcl` |
+| Static IR drop | within 3% per rail | 3.08% on VDD (missed), 2.90% on VSS, at 109.8 mW on the workload | second release 1.1 run, sign-off |
+| Routing layers | M1 to M7 for signals | M2 to M7, no signal above M7 | second release 1.1 run, sign-off |
+| Clock at the port registers | within 47 ps of the mean arrival (sign-off) | 54.5 ps at SS (missed, 4 of 1,150 port registers), 46.0 ps at TT, 40.9 ps at FF | second release 1.1 run, sign-off |
+| Clock slew | at most 60 ps at TT (sign-off) | up to 41.4 ps (141.0 ps in release 1.0) | second release 1.1 run, sign-off |
 
 Timing on paths through the SRAMs rests on the kit's typical-only,
 abstract SRAM views (derated by 10% at every corner), so those figures are
@@ -90,25 +88,24 @@ registers are measured by `signoff`'s clocks check, and the clock-tree stage
 writes the insertion delay of all registers, the port registers and the
 SRAM clock pins (`build/smg_tile/cts/tree.txt` after the tree's own steps,
 `tree_final.txt` at the stage's end), so no own script repeats them. In the
-sixth release run the tree stage read 384.7 / 433.0 / 466.4 ps (minimum,
+second release 1.1 run the tree stage read 368.8 / 405.4 / 457.3 ps (minimum,
 median, maximum) at SS with the late derate and placement estimates after
-its own steps, and 390.8 / 438.6 / 491.8 ps at the stage's end; sign-off's
-mean arrival on the extracted final database is 410.4 ps at SS, 302.9 ps at
-TT and 241.9 ps at FF.
+its own steps, and 370.2 / 410.2 / 446.1 ps at the stage's end; sign-off's mean
+arrival on the extracted final database is 383.7 ps at SS, 283.6 ps at TT
+and 226.7 ps at FF.
 
-The figures come from commit 6761485 (sixth release run, twelve threads)
-and the bench runs of the frozen RTL:
+The figures come from commit 06154c3 (second release 1.1 run, twelve
+threads) and the bench runs of the frozen RTL:
 
 | Closed | Open |
 |---|---|
-| bench, 12 runs, and gate simulation of the synthesized and final netlists (`signoff` bench, gatesim) | setup at SS: -47.3 ps inside the lane, from `u_alpha.product[1]` to `update_u[4]` (`signoff` slack) |
-| coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 caught, the survivor shown harmless by a bench check on every run | slew over 320 ps on 11 pins at SS and 1 at TT and FF (`signoff` electrical) |
-| equivalence of the final netlist with synthesis and with the RTL | clock slew up to 141.0 ps at TT on detoured lane leaves (`signoff` clocks) |
-| hold at SS, TT and FF, capacitance, and port skew at every corner (`signoff` slack, electrical, clocks) | clock insertion of about 410 ps at SS (sign-off's mean), against about 300 ps aimed at |
-| structure, crossings, constraints, exceptions, corners, parasitics | the ECO's rebuffering stops on the lane's worst path (RSZ-0075), and a second ECO round stops in the resizer (RSZ-0074), so the ECO runs one round; its first detailed routing stops on DRT-1231 and the second try, with the named register moved a site, routes |
-| placement, macros, power grid, routing (no router marker), LVS, DRC in the judged windows (59 of 294) | capture mode of the scan chains is not simulated |
-| power and static IR drop (2.97%, within 3%) | throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
-| four-state reset check, scan shift through all 16 chains, targets and floorplan checks on the final database, and the views' read-back, each also failing on its planted fault | the hold stage's detailed routing has no second try on DRT-1231 (it added no cell in this run) |
+| bench, 12 runs, and gate simulation of the synthesized and final netlists (`signoff` bench, gatesim) | port registers up to 54.5 ps from the mean arrival at SS (`signoff` clocks) |
+| coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 caught, the survivor shown harmless by a bench check on every run | static IR drop of 3.08% on VDD at the upper partial-sum SRAM (`signoff` ir) |
+| equivalence of the final netlist with synthesis and with the RTL | 10 M4 markers between the stubs on unloaded register-file pins and passing wires (`signoff` routing) |
+| setup, hold, slew, capacitance and clock slew at every corner (`signoff` slack, electrical, clocks) | 28 M4.S.2 markers at the top west SRAM's write-data pins (`signoff` drc) |
+| structure, crossings, constraints, exceptions, corners, parasitics, placement, macros, power grid, LVS, power | clock insertion of about 384 ps at SS (sign-off's mean), against about 300 ps aimed at |
+| no clock net and no ring wire routed over twice its pins' spanning tree, at global route and after each detailed routing | the ECO's rebuffering stops on one lane driver (RSZ-0075), and it runs one round |
+| four-state reset check, scan shift through all 16 chains, targets and floorplan checks on the final database, and the views' read-back, each also failing on its planted fault | capture mode of the scan chains is not simulated; throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
 
 ## Use
 
@@ -124,12 +121,12 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make -j3 ci` | the test command: model tests, the four-state reset check, `signoff` on the sources (lock, design, bench, coverage, mutants), the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement with repair, into `build/smg_tile/` |
 | `make cts` | the clock tree, leaf buffers, the scan chains stitched again, hold and setup repair |
-| `make route` | global routing, repair on its parasitics, fill and detailed routing |
+| `make route` | global routing, the clock and ring wire reports, repair on its parasitics, fill and detailed routing; `ROUTE_STOP_AT_GLOBAL=1` stops a trial at global route and judges it there |
 | `make eco` | extraction, repair of setup, hold, slew and capacitance at SS, TT and FF, and incremental routing of the changed and detoured nets |
-| `make hold` | extraction again, a delay cell in front of each endpoint still within 5 ps of a hold miss at SS, TT or FF (the smallest that keeps setup met), and incremental routing of the changed nets |
+| `make hold` | extraction again; larger drivers, or a copy of the driver, on nets still over the slew or capacitance limit; the drivers on the worst setup paths sized up to a 20 ps margin; a delay cell in front of each endpoint still within 5 ps of a hold miss at SS, TT or FF; incremental routing of the changed nets, with the ECO's retry on DRT-1231 |
 | `make finish` | stubs on unloaded SRAM pins, the final database, netlists, DEF, SPEF, GDS and the picture |
 | `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff` run in both modes beside the views and our own checks; 2 h 35 min on twelve threads in the sixth release run, outside CI |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff` run in both modes beside the views and our own checks; 1 h 36 min on twelve threads in the second release 1.1 run, outside CI |
 
 Each stage keeps a checkpoint and runs again only when the content of its
 inputs changes. The default is eight threads (`THREADS=8`), and the
@@ -137,6 +134,13 @@ release runs used twelve. Through the clock tree the result was the
 same at four, eight and twelve threads; the router gave the same result
 again at the same thread count, and the ECO's second routing try gave the
 same timing at eight and twelve.
+
+## Releases
+
+| Release | Flow commit | Tag | Verdict of its `make signoff` |
+|---|---|---|---|
+| 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
+| 1.1 | 06154c3 | `v1.1` | not signed off: port skew, IR drop, routing rules and DRC open (second release 1.1 run) |
 
 ## Layout of the repository
 
