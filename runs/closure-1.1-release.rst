@@ -13,7 +13,8 @@ floorplan").
   its setup sizing to a 20 ps margin, written after the first run's hold
   stage. It started at 2026-12-21
   23:57:02 UTC and ended at 01:32:59 after 1 h 36 min, without a stop. The
-  second run is release 1.1.
+  second run is the candidate for release 1.1, which is not made while its
+  four new rows stand at their first attempt.
 
 Stages
 ------
@@ -102,8 +103,13 @@ reset check, the scan shift of all 16 chains (chain 5 fails on the swapped
 copy), and the targets and floorplan checks on the final database.
 
 With ``signoff/pending`` rewritten for these four misses, a second sign-off
-on the same build folder gave SIGNOFF_OPEN_LINE. That is not the release's
-verdict, which is the FAIL above.
+on the same build folder (in a folder of its own, without ``--record``)
+gave the line below. That is not the candidate's verdict, which is the FAIL
+above.
+
+.. code-block:: text
+
+   SIGNOFF OPEN smg_tile (not signed off): 25 passed; open: routing, ir, drc, clocks; not applicable: lock, frozen, antenna, rebuilt, levels
 
 Figures
 -------

@@ -19,9 +19,9 @@ connections cross; the partial-sum SRAMs stand at the south-east, behind
 the coarse residual pins, and the update store along its pins north of
 them. The M8 and M9 straps over the whole block are its power pins.
 
-**Release 1.1 is not signed off.** `make signoff` at twelve threads from a
-clean checkout of 06154c3 ran uninterrupted to GDS, views and own checks in
-1 h 36 min. Its sign-off gave:
+**Release 1.1 is not made: its candidate is not signed off.** `make signoff`
+at twelve threads from a clean checkout of 06154c3 ran uninterrupted to GDS,
+views and own checks in 1 h 36 min. Its sign-off gave:
 
 ```
 SIGNOFF FAIL smg_tile (not signed off): 22 passed; failed: routing, ir, drc, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
@@ -32,16 +32,17 @@ the slack, electrical and clocks checks fail there only on the rows that
 release 1.0 left in `signoff/pending` for setup, slew and clock slew, under
 which nothing fails any more. Every own check passes and fails on its
 planted fault. Four misses are new, and stand in `signoff/pending`, each at
-its first attempt:
+its first attempt, so release 1.1 waits for further attempts and `v1.1` is
+not tagged:
 
 | Row | Figure at sign-off (second release 1.1 run) | Cause |
 |---|---|---|
 | port skew at SS | 54.5 ps against 47.05 ps, 4 of 1,150 port registers (46.0 ps at TT, 40.9 ps at FF pass) | skid registers beside their clock gate, late on a copy of a wide leaf; the tree stage's branch step undid their branch |
 | static IR drop, VDD | 3.08% against 3% at the upper partial-sum SRAM | the register files' new south-east position; not traced further |
 | routing rules on M4 | 10 markers at the upper register file's west pins | stubs on unloaded read-data pins, drawn after routing, against wires passing them |
-| DRC, M4.S.2 | 28 markers at the top west SRAM's write-data pins | not traced; the SRAM block is as in release 1.0, whose sign-off judged other windows |
+| DRC, M4.S.2 | 28 markers at the top west SRAM's write-data pins | not traced; the SRAM block is as in release 1.0, and which windows its sign-off judged was not kept |
 
-Release 1.1 closes the three rows that release 1.0 left open. Their cause
+The release 1.1 candidate closes the three rows that release 1.0 left open. Their cause
 was the congestion in the lane's north-east, where the partial-sum SRAMs at
 mid-height on the east edge pushed the update store 40 um north of its
 pins. The SRAMs now stand at the south-east, centred on the `m_res` pins,
@@ -50,7 +51,7 @@ route then needs 3 extra iterations instead of 33 and detours no clock net
 (record "Release 1.1, trials at global route on the east floorplan"). The
 hold stage now repairs slew, capacitance and setup after the ECO's routing,
 and both routing stages retry on DRT-1231. Release 1.0 stays buildable from
-fcd1ab4 (tag `v1.0`); release 1.1 is tagged `v1.1`.
+fcd1ab4 (tag `v1.0`).
 
 ## RTL freeze and outline
 
@@ -140,7 +141,7 @@ same timing at eight and twelve.
 | Release | Flow commit | Tag | Verdict of its `make signoff` |
 |---|---|---|---|
 | 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
-| 1.1 | 06154c3 | `v1.1` | not signed off: port skew, IR drop, routing rules and DRC open (second release 1.1 run) |
+| 1.1 candidate | 06154c3 | none | not signed off: port skew, IR drop, routing rules and DRC open, each at its first attempt (second release 1.1 run) |
 
 ## Layout of the repository
 
