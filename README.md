@@ -50,7 +50,7 @@ and the update store is held by bit along the `m_upd` pins; the global
 route then needs 3 extra iterations instead of 33 and detours no clock net
 (record "Release 1.1, trials at global route on the east floorplan"). The
 hold stage now repairs slew, capacitance and setup after the ECO's routing,
-and both routing stages retry on DRT-1231. Release 1.0 stays buildable from
+and the ECO and hold stages both retry their routing on DRT-1231. Release 1.0 stays buildable from
 fcd1ab4 (tag `v1.0`).
 
 ## RTL freeze and outline
