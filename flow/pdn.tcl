@@ -30,12 +30,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: M5 straps across their M4 supply pins
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+# SRAMs: M5 straps across their M4 supply pins
+define_pdn_grid -name srams -macro -cells fakeram7_128x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# Register files: M5 straps as on the SRAMs, and M6 and M7 straps of their
+# own up to M8. Over the east edge the core grid's M7 has one strap at
+# x 120.8 um, at the files' west edge, and their current ran 4 um east on
+# M6 to their centres, so the upper file read 21.6 mV (3.08%) of drop in
+# the second release 1.1 run. With these straps, an OpenROAD drop analysis
+# of that run's layout, fed and loaded as signoff feeds it, read 12.5 mV
+# there, and the worst point became an SRAM at 17.8 mV (2.54%).
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
