@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] stubs.tcl]
 set_thread_count $threads
 set out [stage finish]
 
@@ -16,53 +17,8 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-# Stubs on unloaded macro pins
-# The router leaves a pin that has no load alone, and the register file's
-# bare 24 nm pin square then breaks the M4 minimum horizontal width of
-# 44 nm. Each such pin gets a stub of 24 nm on its own track, outward from
-# the macro edge, which makes the shape 48 nm long and keeps it clear of
-# wires that the router ended 40 nm or more from the pin.
-set block [ord::get_db_block]
-set m4 [[ord::get_db_tech] findLayer M4]
-set stubs 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set macro_box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      continue
-    }
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    if {$layer ne $m4} {
-      error "unloaded pin [$inst getName]/[[$iterm getMTerm] getName] is not on M4"
-    }
-    set pin_box [$iterm getBBox]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {[$pin_box xMin] == [$macro_box xMin]} {
-      set end [expr {$x - 24}]
-    } elseif {[$pin_box xMax] == [$macro_box xMax]} {
-      set end [expr {$x + 24}]
-    } else {
-      error "unloaded pin [$inst getName]/[[$iterm getMTerm] getName] is not on a side edge"
-    }
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    $encoder newPath $m4 ROUTED
-    $encoder addPoint $end $y
-    $encoder addPoint $x $y
-    $encoder end
-    incr stubs
-  }
-}
-puts "stubs on unloaded macro pins: $stubs"
+# Stubs on unloaded macro pins, in place of their obstructions
+puts "stubs on unloaded macro pins: [draw_stubs]"
 
 # Database, netlists and DEF
 # extract_parasitics drops the router's patches, so everything that carries

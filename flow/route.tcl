@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] stubs.tcl]
 set_thread_count $threads
 set out [stage route]
 read_db $build/cts/$design.odb
@@ -11,6 +12,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Room for the stubs that the finish stage puts on unloaded macro pins
+puts "obstructions for stubs on unloaded macro pins: [stub_obstructions]"
 
 # Global route
 # At the platform's flat 0.25, the placed design used 35% of M2 and 47% of
