@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   if {[llength $points]} {
     lassign [centroid $points] x y
     set master [$inst getMaster]
-    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    place_free $inst [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     incr gates
   }
 }
@@ -150,6 +150,13 @@ foreach {iterm root} $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
+# The builder's buffers stand where its topology put them, on macros and
+# fences too. They are legalized before any branch is judged, so that the
+# judgement holds after the stage's last legalization. The macros' clock
+# buffers join the channel first.
+puts "buffers joining fences: [join_fences]"
+detailed_placement -max_displacement {60 60}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -170,6 +177,7 @@ foreach pass {1 2} {
   puts "port registers on leaves of their own: [port_leaves 15 40]"
   read_sdc $sdc_func
 }
+detailed_placement -max_displacement {60 60}
 puts "port registers on branches of their own: [gate_branches 15 40]"
 read_sdc $sdc_func
 estimate_parasitics -placement
