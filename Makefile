@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: synth floorplan pdn place cts route eco hold finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault clean FORCE
+.PHONY: synth floorplan pdn place cts route eco hold finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -64,7 +64,7 @@ $(BUILD)/cts/key: flow/cts.tcl flow/scan.tcl flow/chains.tcl flow/balance.tcl fl
 $(BUILD)/cts/smg_tile.odb: $(BUILD)/cts/key
 	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log
 
-$(BUILD)/route/key: flow/route.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/cts/smg_tile.odb FORCE
+$(BUILD)/route/key: flow/route.tcl flow/reports.tcl flow/stubs.tcl $(SETTINGS) $(SDC) $(BUILD)/cts/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/route/smg_tile.odb: $(BUILD)/route/key
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log
@@ -79,7 +79,7 @@ $(BUILD)/hold/key: flow/hold.tcl flow/retry.tcl flow/reports.tcl flow/scan.tcl $
 $(BUILD)/hold/smg_tile.odb: $(BUILD)/hold/key
 	$(OPENROAD) flow/hold.tcl > $(@D)/hold.log
 
-$(BUILD)/finish/key: flow/finish.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/hold/smg_tile.odb FORCE
+$(BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/hold/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/finish/smg_tile.odb: $(BUILD)/finish/key
 	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log
@@ -157,6 +157,21 @@ scan-sim: $(BUILD)/finish/smg_tile.odb
 scan-sim-fault: $(BUILD)/finish/smg_tile.odb
 	BUILD=$(BUILD) scripts/scan_shift_fault.sh
 
+# M4 horizontal spacing over the whole GDS, in place of signoff's M4.S.2,
+# which also counts the SRAM abstracts' own pins and stripes; and once on a
+# copy with two wires 24 nm apart, where it must fail
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+m4-spacing: $(BUILD)/finish/smg_tile.gds
+	$(PYTHON) scripts/check_m4_spacing.py $<
+
+m4-spacing-fault: $(BUILD)/finish/smg_tile.gds
+	@mkdir -p $(BUILD)/fault
+	$(PYTHON) tests/faults/plant_m4_spacing.py $< $(BUILD)/fault/m4_spacing.gds
+	@if $(PYTHON) scripts/check_m4_spacing.py $(BUILD)/fault/m4_spacing.gds > $(BUILD)/fault/m4_spacing.log; then \
+	  echo "M4 spacing check passed two wires 24 nm apart"; exit 1; \
+	else grep -h "M4 SPACING FAIL" $(BUILD)/fault/m4_spacing.log; fi
+
 # The test command of every landing
 SIGNOFF_CONFIG := signoff/smg_tile.toml
 
@@ -185,7 +200,7 @@ signoff: $(BUILD)/finish/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) views views-fault || status=1; \
-	$(MAKE) xcheck scan-sim scan-sim-fault || status=1; \
+	$(MAKE) xcheck scan-sim scan-sim-fault m4-spacing m4-spacing-fault || status=1; \
 	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb || status=1; \
 	wait $$run; \
 	tail -1 $(BUILD)/signoff.log; \
