@@ -227,12 +227,21 @@ net's clock slew over 40 ps at the slow corner and over that net's slew
 before. Port registers still more than 15 ps after the mean then get a
 branch of their own for each clock gate and 20 um square, a BUFx12 driven
 from the first buffer below their gate and placed halfway to them, and a
-BUFx8 leaf at their centre. The
-plane stream's skid registers need it: the ``s_plane`` pins that face the
+BUFx8 leaf at their centre. The plane stream's skid registers need it: the ``s_plane`` pins that face the
 SRAM block have their registers at both ends of the block, and the builder
 hangs the small northern group below a branch that runs south and back. A
-branch is undone when the port registers behind its gate end further from
-the mean, or when a pin on it passes 40 ps of clock slew at the slow corner.
+branch is undone when the port registers behind its gate end further
+from the mean, when a pin on the branch passes 40 ps of clock slew at the
+slow corner, or when the first buffer's net passes both 40 ps and its own
+slew before by 2 ps. The groups are taken in order of their latest
+register, so that the group judged is the furthest of its gate. This step
+runs again at the end of the stage, after the hold and setup repair and
+the last legalization. The
+builder leaves some of its buffers, and the skid gate, on the SRAM block
+and its channel until that legalization, which moved the skid gate and
+its first buffer 23.5 um east in the second release 1.1 run, after every
+branch below them had been judged, and left skid registers beside the gate
+54.5 ps late at sign-off.
 The chains are then stitched again in the order of clock branch,
 leaf and location, and cut into 16 chains of equal length, so that few scan
 links cross between leaves.
@@ -355,7 +364,12 @@ leaves 1.084 um on the east and 1.324 um on the north.
 Signals use M2 to M7 (M1 carries only cell pins and rails). The power grid
 has followpin rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps
 that are the block's power pins. The SRAMs get M5 straps onto their M4
-supply pins.
+supply pins. The register files get M5 straps in the same way and, over
+them, M6 and M7 straps at 5.4 um that reach the M8 straps. The core
+grid's M7 runs at 10.8 um and has one strap over the files' west edge, so
+without their own straps the files' current crossed 4 um of M6 to their
+centres, and the upper file was the worst point of the block at 3.08% of
+drop.
 
 Timing budgets
 --------------

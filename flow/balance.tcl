@@ -1,87 +1,5 @@
 # Clock sinks, latency and leaf buffers after the tree
 
-# Places a cell at the given lower left corner, or just outside the macros
-# and the SRAM channel where that corner would put it on them. A clock gate
-# set at the centre of the skid buffer's registers stood in the channel,
-# which holds only SRAM drivers and hold buffers, until the tree stage's
-# last legalization moved it and its first buffer 23.5 um east. Every
-# branch had been built and judged from the old place, and the skid
-# registers beside the gate came out 54.5 ps late at sign-off.
-proc place_free {inst x y} {
-  if {![info exists ::blocked_areas]} {
-    set ::blocked_areas [blocked_areas]
-  }
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set die [[ord::get_db_block] getCoreArea]
-  set x [expr {int($x)}]
-  set y [expr {int($y)}]
-  foreach area $::blocked_areas {
-    lassign $area x1 y1 x2 y2
-    if {$x + $width <= $x1 || $x >= $x2 || $y + $height <= $y1 || $y >= $y2} {
-      continue
-    }
-    set best {}
-    foreach spot [list [list [expr {$x1 - $width}] $y] [list $x2 $y] [list $x [expr {$y1 - $height}]] [list $x $y2]] {
-      lassign $spot spot_x spot_y
-      if {$spot_x < [$die xMin] || $spot_y < [$die yMin] || $spot_x + $width > [$die xMax] || $spot_y + $height > [$die yMax]} {
-        continue
-      }
-      set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 2]} {
-        set best [list $spot_x $spot_y $distance]
-      }
-    }
-    lassign $best x y
-    break
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# Macros with their 1 um halo and the channel fence, merged where they
-# touch, so that the SRAM block is one area and the register files another
-proc blocked_areas {} {
-  set block [ord::get_db_block]
-  set halo [$block getDbUnitsPerMicron]
-  set areas {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  set channel [$block findRegion channel]
-  if {$channel ne "NULL"} {
-    set box [lindex [$channel getBoundaries] 0]
-    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set result {}
-    foreach area $areas {
-      lassign $area x1 y1 x2 y2
-      set joined 0
-      for {set i 0} {$i < [llength $result]} {incr i} {
-        lassign [lindex $result $i] a1 b1 a2 b2
-        if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
-          lset result $i [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
-          set joined 1
-          set merged 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend result $area
-      }
-    }
-    set areas $result
-  }
-  return $areas
-}
-
 proc clock_sinks {} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -141,7 +59,8 @@ proc square_leaves {net registers size master_name} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    place_free $buffer $x $y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
     foreach item $items {
       set iterm [lindex $item 0]
       $iterm disconnect
@@ -251,7 +170,7 @@ proc clone_leaf {net registers wide} {
     set x [expr {int($x - [$master getWidth] / 2)}]
     set y [expr {int($y - [$master getHeight] / 2)}]
     if {$part == 0} {
-      place_free $driver $x $y
+      $driver setLocation $x $y
       continue
     }
     set name clkclone_[incr ::leaf_count]
@@ -260,7 +179,8 @@ proc clone_leaf {net registers wide} {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
-    place_free $buffer $x $y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     foreach item $items {
       set iterm [lindex $item 0]
       $iterm disconnect
@@ -449,7 +369,8 @@ proc port_leaf {input old iterms master_name} {
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
-  place_free $buffer [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $output
@@ -577,7 +498,14 @@ proc gate_mean {registers} {
 # branch starts below the first buffer because the gate itself is an ICGx1,
 # and a second load on it made every register behind it later. A branch is
 # undone when it leaves the port registers behind its gate further from the
-# mean than before, or when a pin on it sees more than the given clock slew.
+# mean than before, when a pin on its own two nets sees more than the given
+# clock slew, or when the first buffer's net passes both that slew and its
+# own slew before by 2 ps. That net can be over the slew already: after the
+# stage's last legalization, the skid gate's read 69.8 ps, and a test on its
+# slew alone undid every branch there. The groups go in order of their latest register, so that the group judged
+# is the furthest of its gate. In the order of the dictionary, a group's
+# branch was undone whenever another group of the same gate stood further
+# out.
 proc gate_branches {limit slew} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -626,6 +554,20 @@ proc gate_branches {limit slew} {
     lassign [pin_center $iterm] x y
     dict lappend groups [concat [dict get $tops $net] [expr {$x / $step}] [expr {$y / $step}]] [list $iterm $net]
   }
+  set order {}
+  dict for {key members} $groups {
+    set latest 0
+    foreach member $members {
+      set latest [expr {max($latest, [dict get $late [[lindex $member 0] getInst]])}]
+    }
+    lappend order [list $key $latest]
+  }
+  set sorted {}
+  foreach item [lsort -real -decreasing -index 1 $order] {
+    set key [lindex $item 0]
+    dict set sorted $key [dict get $groups $key]
+  }
+  set groups $sorted
   set master_mid [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set master_leaf [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set kept 0
@@ -651,6 +593,7 @@ proc gate_branches {limit slew} {
       }
     }
     set before [furthest_from $gate_ports $mean]
+    set top_before [sink_slew $top]
     set points {}
     foreach iterm $iterms {
       lappend points [list $iterm {*}[pin_center $iterm]]
@@ -663,21 +606,24 @@ proc gate_branches {limit slew} {
     $mid_net setSigType CLOCK
     [$mid findITerm A] connect $top
     [$mid findITerm Y] connect $mid_net
-    place_free $mid [expr {($x + $top_x) / 2}] [expr {($y + $top_y) / 2}]
+    $mid setLocation [expr {int(($x + $top_x) / 2)}] [expr {int(($y + $top_y) / 2)}]
+    $mid setPlacementStatus PLACED
     set leaf [odb::dbInst_create $block $master_leaf $name]
     set leaf_net [odb::dbNet_create $block ${name}_net]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $mid_net
     [$leaf findITerm Y] connect $leaf_net
-    place_free $leaf [expr {$x - [$master_leaf getWidth] / 2}] [expr {$y - [$master_leaf getHeight] / 2}]
+    $leaf setLocation [expr {int($x - [$master_leaf getWidth] / 2)}] [expr {int($y - [$master_leaf getHeight] / 2)}]
+    $leaf setPlacementStatus PLACED
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $leaf_net
     }
     estimate_parasitics -placement
     set after [furthest_from $gate_ports $mean]
-    set worst [expr {max([sink_slew $top], [sink_slew $mid_net], [sink_slew $leaf_net])}]
-    if {$after >= $before || $worst > $slew} {
+    set worst [expr {max([sink_slew $mid_net], [sink_slew $leaf_net])}]
+    set top_after [sink_slew $top]
+    if {$after >= $before || $worst > $slew || $top_after > max($slew, $top_before + 2.0)} {
       foreach member $members {
         lassign $member iterm net
         $iterm disconnect

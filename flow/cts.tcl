@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
   if {[llength $points]} {
     lassign [centroid $points] x y
     set master [$inst getMaster]
-    place_free $inst [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
     incr gates
   }
 }
@@ -150,13 +150,6 @@ foreach {iterm root} $macro_clocks {
   $buffer setPlacementStatus PLACED
 }
 
-# The builder's buffers stand where its topology put them, on macros and
-# fences too. They are legalized before any branch is judged, so that the
-# judgement holds after the stage's last legalization. The macros' clock
-# buffers join the channel first.
-puts "buffers joining fences: [join_fences]"
-detailed_placement -max_displacement {60 60}
-
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -177,7 +170,6 @@ foreach pass {1 2} {
   puts "port registers on leaves of their own: [port_leaves 15 40]"
   read_sdc $sdc_func
 }
-detailed_placement -max_displacement {60 60}
 puts "port registers on branches of their own: [gate_branches 15 40]"
 read_sdc $sdc_func
 estimate_parasitics -placement
@@ -229,6 +221,16 @@ detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 puts "buffers joining fences: [join_fences]"
+detailed_placement -max_displacement {60 60}
+
+# Branches again, now that every clock cell stands where it stays. The
+# legalizations since the first branch step moved the builder's buffers
+# and the skid buffer's clock gate off the SRAM block and its channel,
+# 23.5 um in the gate's case, and left skid registers beside the gate 35 ps
+# late here and 54.5 ps late at sign-off in the second release 1.1 run.
+read_sdc $sdc_func
+puts "port registers on branches of their own, after repair: [gate_branches 15 40]"
+read_sdc $sdc_func
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
