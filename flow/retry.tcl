@@ -10,7 +10,11 @@
 # the pin and found no access point inside it. So each instance that the
 # router names moves by one site along its row, to the nearest free place
 # with fill taken out (west first, then east, and one site further at each
-# new stop on the same instance), and its nets are routed again.
+# new stop on the same instance), and its nets are routed again. In the
+# fourth release 1.1 run a register in bank 2's fence had no free site
+# within 20 on either side, so an instance without one is mirrored about
+# its vertical axis in place instead, which moves its pins and their access
+# points along the row.
 
 # Detailed routing; a DRT-1231 stop becomes the error "DRT-1231 at PIN"
 proc route_detailed {drc} {
@@ -83,18 +87,24 @@ proc nudge_instances {names} {
         }
       }
     }
-    if {[llength $free] < $count} {
+    if {[llength $free] < $count && $count == 1} {
+      set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+      $inst setOrient $flipped
+      $inst setLocation $x $y
+      puts "routing retry: $name mirrored to $flipped in place, no free site within 20"
+    } elseif {[llength $free] < $count} {
       error "routing retry: no free place for $name"
+    } else {
+      set left [lindex $free end]
+      $inst setLocation $left $y
+      puts "routing retry: $name moved from $x to $left"
     }
-    set left [lindex $free end]
-    $inst setLocation $left $y
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "routing retry: $name moved from $x to $left"
   }
   check_placement -verbose
   global_route -end_incremental
