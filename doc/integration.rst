@@ -172,8 +172,8 @@ Shift mode clocks it at 5 ns with the same uncertainties (functional and
 shift constraints, section Clock). The tree is built inside the block from
 that pin, with each clock gate at the centre of its registers and no delay
 chains after the build (Specification of smg_tile, section Clocks, modes
-and scan). The figures below come from the second release 1.1 run (run
-record "Release 1.1 runs"): the mean arrival and the port registers from
+and scan). The figures below come from the fifth release 1.1 run (run
+record "Release 1.1, third attempt at the open rows"): the mean arrival and the port registers from
 the sign-off on extracted parasitics, and the range at SS from the tree
 stage's placement estimate at the stage's end, with the 5% late derate. The
 range at TT and FF was not read.
@@ -181,17 +181,16 @@ range at TT and FF was not read.
 =======  ===============================  ===========================  ======================================
 Corner   Mean arrival at the registers    Earliest to latest register  Port registers, furthest from the mean
 =======  ===============================  ===========================  ======================================
-SS       383.7 ps                         370.2 to 446.1 ps            54.5 ps
-TT       283.6 ps                         not read                     46.0 ps
-FF       226.7 ps                         not read                     40.9 ps
+SS       385.1 ps                         370.2 to 445.9 ps            42.5 ps
+TT       284.7 ps                         not read                     35.7 ps
+FF       227.6 ps                         not read                     33.9 ps
 =======  ===============================  ===========================  ======================================
 
 The sign-off holds the port registers within 47 ps (5% of the period) of
-the mean arrival. At SS four of the 1,150 miss it: skid registers of the
-plane stream beside their clock gate, east of the SRAM block, the latest
-(``u_stream_in.skid_beat[11]``) 54.5 ps after the mean, which is an input
-register. Their inputs therefore see up to about 8 ps less hold margin than
-the budget assumes. No clock pin sees more than 41.4 ps of clock slew at TT.
+the mean arrival, and all 1,150 are. The latest at SS is an input register
+of the plane stream's packet decoder (``u_stream_in.packet_data[0]``),
+42.5 ps after the mean. No clock pin sees more than 42.9 ps of clock slew
+at TT.
 
 Port timing
 -----------
@@ -311,15 +310,18 @@ their M4 pins.
 ================================  ==================================================
 Figure                            Value
 ================================  ==================================================
-power of one tile, workload       109.8 mW (clock 6.2, registers 8.7, logic 23.2, SRAMs 71.8), second release 1.1 run
-static IR drop, own share         3.08% on VDD (21.6 mV), 2.90% on VSS, second release 1.1 run
+power of one tile, workload       109.8 mW (clock 6.2, registers 8.7, logic 23.2, SRAMs 71.8), fifth release 1.1 run
+static IR drop, own share         2.54% on VDD and on VSS (17.8 mV), fifth release 1.1 run
 ================================  ==================================================
 
 The IR drop counts from the M8 and M9 pins, and the drop in the top's grid
 adds to it. The sign-off holds the block's share within 3% per
-rail. The power figure includes 4.0 mW for each plane-buffer SRAM and
-2.0 mW for each partial-sum SRAM (36 mW in all), which the sign-off
-configuration assumes because the SRAM views carry no power.
+rail. Each SRAM's power is its view's own figure on the workload (3.0 mW
+for a plane-buffer SRAM, 5.85 mW for a partial-sum SRAM) plus the 4.0 and
+2.0 mW that the specification states for them, which ``signoff`` adds to
+every instance: 7.0 and 7.85 mW, 71.8 mW for the ten. The drop is therefore
+judged at more macro power than the specification states. The register
+files have M6 and M7 straps of their own over them, at 5.4 um up to M8.
 
 Routing and keep-out
 --------------------
@@ -359,14 +361,15 @@ should therefore feed deep bricks and keep ``s_plane_tvalid`` high.
 Timing through the SRAMs rests on their typical-only views derated by 10%,
 and every Liberty's figures on those paths are estimates.
 
-The block is not signed off. Four sign-off rows are open (second release
-1.1 run): four port registers of the plane stream's skid buffer are up to
-54.5 ps from the mean clock arrival at SS against 47 ps; the static IR drop
-on VDD reaches 3.08% at the upper partial-sum SRAM against 3%, so the top's
-share of the drop budget there is 0.08 points smaller; 10 M4 spacing
-markers lie between wire stubs on unloaded register-file pins and passing
-wires; and 28 M4.S.2 markers lie at the write-data pins of the top west
-SRAM. Setup, hold, slew, capacitance and clock slew pass at every corner.
+The block is not signed off. Two sign-off rows are open for the design
+(fifth release 1.1 run): setup misses by 11.4 ps at SS on two paths from
+the sequencer into the window ports, and 11 to 16 pins of one bank 0 select
+net exceed the 320 ps slew limit, by up to 25.7 ps at FF. Both come from
+the last routing of that net inside the flow. Hold, capacitance, clock
+slew, port skew, IR drop and routing pass. The DRC row that stays open is
+the sign-off tool's: its windows draw the kit SRAM abstract's own pins 24 nm
+from its supply stripes, and our own M4 spacing check over the whole die
+passes.
 
 What was checked
 ----------------
@@ -374,26 +377,27 @@ What was checked
 =================================  ===================================================  ======
 Check                              What it holds                                        Result
 =================================  ===================================================  ======
-``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: port skew, IR drop, routing rules and DRC open, the rest passes (second release 1.1 run)
+``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: setup and slew fail, DRC open on a tool row, the rest passes (fifth release 1.1 run)
                                    LVS, power, IR drop, slack, clocks, electrical, DRC
 bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
                                    every cycle
-own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (run record "Release 1.1 runs")
-                                   chains, targets and floorplan checks, each also on
-                                   its planted fault
+own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the candidate's database, and each fails on its planted fault (fifth release 1.1 run)
+                                   chains, M4 spacing over the GDS, targets and
+                                   floorplan checks, each also on its planted fault
 view read-back (``make views``)    views against the database, black box against flat   passes; differences in the section Hand-off views above
                                    timing, and ``make views-fault``, where a halved SS
                                    Liberty must fail
 =================================  ===================================================  ======
 
 Inside the block, the worst setup and hold slack after extraction are
-+8.6 ps for setup at SS, and +24.9, +18.4 and +5.4 ps for hold at SS, TT
-and FF (second release 1.1 run). No pin breaks the slew or capacitance
-limit.
+-11.4 ps for setup at SS, and +22.2, +20.9 and +11.7 ps for hold at SS, TT
+and FF (fifth release 1.1 run). No pin breaks the capacitance limit, and
+the slew misses are those above.
 
 What was not checked: capture mode of the scan chains (only shift is
 simulated), DRC over the whole die (``signoff`` drc judges a sample of
-windows, 59 of 294 in each run, drawn with a weight on wiring), DRC and LVS of
+windows, 59 of 294 in each run, drawn with a weight on wiring; only the M4
+spacing rule runs over the whole die, as our own check), DRC and LVS of
 instances placed side by side in the top, and a separate extraction per
 corner, which the kit cannot give. The own checks are described in the
 verification document (Verification, section Own checks).

@@ -126,7 +126,16 @@ Check                                  What it holds                            
                                        their edges, no multicycle path
 ``scripts/scan_shift.sh``              every chain shifts with its length and         two SI nets swapped in chain 5
                                        inversion, on the final netlist
+``scripts/check_m4_spacing.py``        M4 horizontal spacing of at least 40 nm        two M4 wires 24 nm apart; also seen to
+                                       (the deck's M4.S.2) over the whole die on      fail on two stubs of the second release
+                                       our own M4 drawing layer of the final GDS      1.1 run's GDS
 =====================================  =============================================  ===========================================
+
+The M4 spacing check stands in for ``signoff``'s DRC rule M4.S.2, whose
+windows draw the SRAM abstracts' own pins and supply stripes on the M4
+drawing layer, 24 nm apart in the kit's abstract (run record "Release 1.1,
+third attempt at the open rows"). That row stays open in
+``signoff/pending`` with a reason that starts with ``tool:``.
 
 The first two planted faults are ``[[fault]]`` entries of the sign-off
 configuration. The floorplan fault runs in CI, and the others with

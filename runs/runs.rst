@@ -307,7 +307,7 @@ bench's figures are in the second table.
      - 10 routing markers, 28 deck markers
      - 12,159 (86,828 cells)
      - Release 1.1 runs
-   * - second release 1.1 run (commit 06154c3, uninterrupted; release 1.1)
+   * - second release 1.1 run (commit 06154c3, uninterrupted)
      - detailed route, ECO, hold, finish, full sign-off, views
      - +8.6 (sign-off)
      - 0.0 (sign-off)
@@ -316,6 +316,42 @@ bench's figures are in the second table.
      - 10 routing markers, 28 deck markers
      - 12,160 (86,829 cells)
      - Release 1.1 runs
+   * - third release 1.1 run (commit d67e1ec; stopped in the tree stage)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.1, third attempt at the open rows
+   * - tree trials on the second run's placement (four variants of the branch step)
+     - clock tree (killed before global route)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.1, third attempt at the open rows
+   * - fourth release 1.1 run (commit 9251a58; stopped in the ECO)
+     - global route, detailed route, ECO's routing (DRT-1231, retry failed)
+     - -7.9 (global route)
+     - -16.7 (global route)
+     - +19.1 (SS, global route)
+     - 0
+     - 0 router violations after detailed routing
+     -
+     - Release 1.1, third attempt at the open rows
+   * - fifth release 1.1 run (commit b9a8dd0, uninterrupted; release 1.1 candidate)
+     - detailed route, ECO (two tries), hold, finish, full sign-off, views
+     - -11.4 (sign-off)
+     - -12.5 (sign-off)
+     - +22.2 (SS), +20.9 (TT), +11.7 (FF)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 12,177 (86,983 cells)
+     - Release 1.1, third attempt at the open rows
 
 .. list-table::
    :header-rows: 1
