@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: synth floorplan pdn place cts route eco hold finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
+.PHONY: synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -27,6 +27,7 @@ cts: $(BUILD)/cts/smg_tile.odb
 route: $(BUILD)/route/smg_tile.odb
 eco: $(BUILD)/eco/smg_tile.odb
 hold: $(BUILD)/hold/smg_tile.odb
+hold2: $(BUILD)/hold2/smg_tile.odb
 finish: $(BUILD)/finish/smg_tile.odb
 views: $(BUILD)/views/readback.txt
 
@@ -79,7 +80,12 @@ $(BUILD)/hold/key: flow/hold.tcl flow/retry.tcl flow/reports.tcl flow/scan.tcl $
 $(BUILD)/hold/smg_tile.odb: $(BUILD)/hold/key
 	$(OPENROAD) flow/hold.tcl > $(@D)/hold.log
 
-$(BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/hold/smg_tile.odb FORCE
+$(BUILD)/hold2/key: flow/hold.tcl flow/retry.tcl flow/reports.tcl flow/scan.tcl $(SETTINGS) $(SDC) $(BUILD)/hold/smg_tile.odb FORCE
+	$(key)
+$(BUILD)/hold2/smg_tile.odb: $(BUILD)/hold2/key
+	HOLD_INPUT=hold HOLD_STAGE=hold2 $(OPENROAD) flow/hold.tcl > $(@D)/hold.log
+
+$(BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/hold2/smg_tile.odb FORCE
 	$(key)
 $(BUILD)/finish/smg_tile.odb: $(BUILD)/finish/key
 	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log

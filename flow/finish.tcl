@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] stubs.tcl]
 set_thread_count $threads
 set out [stage finish]
 
-read_db $build/hold/$design.odb
+read_db $build/hold2/$design.odb
 read_libraries
 
 # Fill

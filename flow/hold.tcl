@@ -12,7 +12,14 @@ source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] retry.tcl]
 set_thread_count $threads
-set out [stage hold]
+
+# The same repair runs a second time as the stage hold2, on the hold
+# stage's database, because the hold stage's own routing can detour a net
+# that it changed. In the fifth release 1.1 run it upsized the driver of a
+# bank 0 select net with 57 loads for setup, and its routing of that net
+# then cost 34 ps of setup and put 16 pins over the slew limit.
+set input_stage [expr {[info exists ::env(HOLD_INPUT)] ? $::env(HOLD_INPUT) : "eco"}]
+set out [stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "hold"}]]
 set script [file normalize [info script]]
 
 # Extraction in a session of its own, as in the ECO stage
@@ -212,7 +219,7 @@ proc split_loads {inst net setup_floor} {
 }
 set split_count 0
 
-set input $build/eco/$design.odb
+set input $build/$input_stage/$design.odb
 extract $input $out/before.spef
 read_db $input
 load_corners

@@ -304,10 +304,41 @@ The AO21x1 on the far end of ``net5474`` takes 148.7 ps, and the net's far
 loads see up to 345.7 ps of slew at FF. The same path also runs through
 two HB4 delay cells (84 to 87 ps each) that the route stage's hold repair
 put in. Nothing in the flow repairs after the hold stage's routing. The
-rows stand in ``signoff/pending`` at their first attempt. The fix to try
-next is a second round of the hold stage's slew and setup repair on the
-extraction after its own routing, with the load split for a net of this
-size instead of a larger driver.
+rows stand in ``signoff/pending`` at their first attempt. A second round of the hold stage's repair on the extraction after its own
+routing was written after this run and tried on its database (next
+section).
+
+Second round of the hold stage (trial on the fifth run's database)
+------------------------------------------------------------------
+
+After the fifth run, the hold stage's script runs a second time as the
+stage ``hold2`` (``HOLD_INPUT=hold HOLD_STAGE=hold2``), on the hold stage's
+database and a fresh extraction of it, and the finish stage reads that. On
+the fifth run's hold database, at twelve threads, it found ``net5474`` over
+the limit, split its farther loads to a copy of its driver
+(``split_1``), sized drivers on 20 endpoints within 20 ps of a setup miss,
+found no endpoint within 5 ps of a hold miss, and routed the changed nets
+with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, stage's own extraction
+     - After the hold stage
+     - After ``hold2``
+   * - setup at SS
+     - -11.4 ps
+     - +3.7 ps
+   * - hold at SS / FF
+     - +22.8 / +11.5 ps
+     - +22.8 / +11.6 ps
+   * - pins over the slew or capacitance limit
+     - 16 (``net5474``)
+     - none
+
+This is a trial on one database, not a verdict: no release run has used
+the stage yet, and the next one has to show it, with the setup and slew
+rows taken out of ``signoff/pending`` first.
 
 The scratch run of the ECO, hold and finish stages at five threads on the
 fourth run's routed database gave the same -11.4 ps after the hold stage,

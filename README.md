@@ -104,7 +104,7 @@ and the bench runs of the frozen RTL:
 | bench, 12 runs, and gate simulation of the synthesized and final netlists (`signoff` bench, gatesim) | setup -11.4 ps at SS on 2 endpoints (`signoff` slack) |
 | coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20 caught, the survivor shown harmless by a bench check on every run | slew over 320 ps on 11 to 16 pins of one bank 0 net (`signoff` electrical) |
 | equivalence of the final netlist with synthesis and with the RTL | 28 M4.S.2 markers of the SRAM abstract (`signoff` drc, a `tool:` row), with `make m4-spacing` in its place |
-| hold, capacitance, clock slew and port skew at every corner (`signoff` slack, electrical, clocks) | nothing repairs after the hold stage's own routing |
+| hold, capacitance, clock slew and port skew at every corner (`signoff` slack, electrical, clocks) | the stage `hold2`, written after the candidate's run, cleared its setup and slew misses on its database (+3.7 ps), but no release run has used it yet |
 | static IR drop, 2.54% on each rail (`signoff` ir), and routing with no marker (`signoff` routing) | clock insertion of about 385 ps at SS (sign-off's mean), against about 300 ps aimed at |
 | structure, crossings, constraints, exceptions, corners, parasitics, placement, macros, power grid, LVS, power | the ECO's rebuffering stops on one lane driver (RSZ-0075), and it runs one round |
 | no clock net and no ring wire routed over twice its pins' spanning tree, at global route and after each detailed routing | capture mode of the scan chains is not simulated; throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
@@ -127,6 +127,7 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make route` | global routing, the clock and ring wire reports, repair on its parasitics, fill and detailed routing; `ROUTE_STOP_AT_GLOBAL=1` stops a trial at global route and judges it there |
 | `make eco` | extraction, repair of setup, hold, slew and capacitance at SS, TT and FF, and incremental routing of the changed and detoured nets |
 | `make hold` | extraction again; larger drivers, or a copy of the driver, on nets still over the slew or capacitance limit; the drivers on the worst setup paths sized up to a 20 ps margin; a delay cell in front of each endpoint still within 5 ps of a hold miss at SS, TT or FF; incremental routing of the changed nets, with the ECO's retry on DRT-1231 |
+| `make hold2` | the same repair once more on the hold stage's database, after its own routing; added after the fifth release 1.1 run and tried on that run's database only (run record "Release 1.1, third attempt at the open rows") |
 | `make finish` | stubs on unloaded macro pins in place of their routing obstructions, the final database, netlists, DEF, SPEF, GDS and the picture |
 | `make m4-spacing` | M4 horizontal spacing over the whole final GDS, in place of `signoff`'s M4.S.2 (`make m4-spacing-fault` plants two wires 24 nm apart, where it must fail) |
 | `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
