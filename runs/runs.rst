@@ -352,6 +352,15 @@ bench's figures are in the second table.
      - 0 routing markers, 28 deck markers (tool row)
      - 12,177 (86,983 cells)
      - Release 1.1, third attempt at the open rows
+   * - trial of the stage hold2 on the fifth run's hold database (twelve threads)
+     - second repair round and its routing
+     - +3.7 (stage's extraction)
+     - 0.0
+     - +22.8 (SS), +11.6 (FF)
+     - 0
+     - 0 router violations
+     -
+     - Release 1.1, third attempt at the open rows
 
 .. list-table::
    :header-rows: 1
