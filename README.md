@@ -34,7 +34,10 @@ SS (limit 47.05 ps), the static IR drop is 2.54% on both rails, and the
 routing check finds no marker. Two misses are new, and both come from one
 net. The hold stage sized up the driver of a bank 0 select net (57 loads)
 for setup, and its own routing of that net then took the gain back, which
-nothing repairs afterwards. The DRC row is the sign-off tool's, and our own
+nothing repaired afterwards in that run. The stage `hold2`, added after it,
+runs the same repair once more after that routing; on the candidate's
+database it split the net's loads and read +3.7 ps of setup with no slew
+miss, but no release run has used it yet. The DRC row is the sign-off tool's, and our own
 check stands in for it. Every own check passed and failed on its planted
 fault.
 
