@@ -361,6 +361,15 @@ bench's figures are in the second table.
      - 0 router violations
      -
      - Release 1.1, third attempt at the open rows
+   * - sixth release 1.1 run (commit 59fb620, uninterrupted, ten threads; release 1.1)
+     - detailed route, ECO (two tries), hold, hold2, finish, full sign-off, views; SIGNOFF OPEN on the DRC tool row
+     - +3.7 (sign-off)
+     - 0.0 (sign-off)
+     - +23.8 (SS), +20.9 (TT), +12.1 (FF)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 12,178 (86,984 cells)
+     - Release 1.1, sixth release run
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +382,7 @@ bench's figures are in the second table.
      - updates_per_kcycle
      - 703
      - at least 700
-   * - workload on the final routed netlist (sixth release run, gate simulation)
+   * - workload on the final routed netlist (sixth release 1.1 run, gate simulation)
      - updates_per_kcycle
      - 703
      - at least 700
