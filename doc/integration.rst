@@ -72,8 +72,9 @@ and lists the two slacks of every port at every corner (setup and hold at
 the inputs, maximum and minimum clock-to-output at the outputs). The
 differences between black box and flat timing are listed in the read-back
 record. The timing model carries no derates, so under the SDC's derates its
-input checks read optimistic, by up to 42.8 ps for setup and 38.8 ps for
-hold at SS in release 1.1 (run record "Release 1.1 runs").
+input checks read optimistic, by up to 45.2 ps for setup and 40.2 ps for
+hold at SS in release 1.1 (run record "Hand-off views, read back on the
+release database").
 
 The hold figure is the derate inside the tile. On the first release 1.1
 run's views, the flat block's hold slack at each input fell by 23.3 to 34.8
@@ -86,13 +87,13 @@ run of release 1.0 the difference reached 59.2 ps and in the sixth 38.6 ps:
 the mean clock arrival, from which every input delay counts, fell from
 458.6 to 410.4 ps between them, and the inputs' hold cells with it, which
 fits the 5% law, but the third run's databases were not kept, so this was
-not measured on them. The maximum clock-to-output differs by 10.0 to 12.1
+not measured on them. The maximum clock-to-output differs by 9.9 to 12.2
 ps at SS because the model gives every output the latest arc.
 
 A top that times the tile through its Liberty must therefore add the
 derates itself: 5% early on the data arrival at each input and 5% late on
-the clock, about 35 ps of hold at SS on the inputs, and it must allow 12 ps
-on the maximum clock-to-output at SS. Otherwise it should time the tile
+the clock, up to about 40 ps of hold at SS on the inputs, and it must
+allow 12.2 ps on the maximum clock-to-output at SS. Otherwise it should time the tile
 flat from the netlist and SPEF.
 
 Pins
@@ -172,8 +173,8 @@ Shift mode clocks it at 5 ns with the same uncertainties (functional and
 shift constraints, section Clock). The tree is built inside the block from
 that pin, with each clock gate at the centre of its registers and no delay
 chains after the build (Specification of smg_tile, section Clocks, modes
-and scan). The figures below come from the fifth release 1.1 run (run
-record "Release 1.1, third attempt at the open rows"): the mean arrival and the port registers from
+and scan). The figures below come from the sixth release 1.1 run (run
+record "Release 1.1, sixth release run"): the mean arrival and the port registers from
 the sign-off on extracted parasitics, and the range at SS from the tree
 stage's placement estimate at the stage's end, with the 5% late derate. The
 range at TT and FF was not read.
@@ -181,15 +182,15 @@ range at TT and FF was not read.
 =======  ===============================  ===========================  ======================================
 Corner   Mean arrival at the registers    Earliest to latest register  Port registers, furthest from the mean
 =======  ===============================  ===========================  ======================================
-SS       385.1 ps                         370.2 to 445.9 ps            42.5 ps
-TT       284.7 ps                         not read                     35.7 ps
-FF       227.6 ps                         not read                     33.9 ps
+SS       385.2 ps                         370.2 to 445.9 ps            42.6 ps
+TT       284.7 ps                         not read                     35.8 ps
+FF       227.6 ps                         not read                     34.0 ps
 =======  ===============================  ===========================  ======================================
 
 The sign-off holds the port registers within 47 ps (5% of the period) of
 the mean arrival, and all 1,150 are. The latest at SS is an input register
 of the plane stream's packet decoder (``u_stream_in.packet_data[0]``),
-42.5 ps after the mean. No clock pin sees more than 42.9 ps of clock slew
+42.6 ps after the mean. No clock pin sees more than 42.9 ps of clock slew
 at TT.
 
 Port timing
@@ -310,8 +311,8 @@ their M4 pins.
 ================================  ==================================================
 Figure                            Value
 ================================  ==================================================
-power of one tile, workload       109.8 mW (clock 6.2, registers 8.7, logic 23.2, SRAMs 71.8), fifth release 1.1 run
-static IR drop, own share         2.54% on VDD and on VSS (17.8 mV), fifth release 1.1 run
+power of one tile, workload       109.8 mW (clock 6.2, registers 8.7, logic 23.2, SRAMs 71.8), sixth release 1.1 run
+static IR drop, own share         2.54% on VDD and on VSS (17.8 mV), sixth release 1.1 run
 ================================  ==================================================
 
 The IR drop counts from the M8 and M9 pins, and the drop in the top's grid
@@ -361,15 +362,12 @@ should therefore feed deep bricks and keep ``s_plane_tvalid`` high.
 Timing through the SRAMs rests on their typical-only views derated by 10%,
 and every Liberty's figures on those paths are estimates.
 
-The block is not signed off. Two sign-off rows are open for the design
-(fifth release 1.1 run): setup misses by 11.4 ps at SS on two paths from
-the sequencer into the window ports, and 11 to 16 pins of one bank 0 select
-net exceed the 320 ps slew limit, by up to 25.7 ps at FF. Both come from
-the last routing of that net inside the flow. Hold, capacitance, clock
-slew, port skew, IR drop and routing pass. The DRC row that stays open is
-the sign-off tool's: its windows draw the kit SRAM abstract's own pins 24 nm
-from its supply stripes, and our own M4 spacing check over the whole die
-passes.
+The block is not signed off. In the sixth release 1.1 run every sign-off
+row passes but one, the DRC row, which is the sign-off tool's: its windows
+count the kit SRAM abstract's own pins, 24 nm from its supply stripes, as
+M4 metal, and our own M4 spacing check over the whole die passes. Setup
+holds with 3.7 ps to spare at SS, and the worst signal slew is 1.7 ps
+inside the limit at FF, so both margins are small.
 
 What was checked
 ----------------
@@ -377,11 +375,11 @@ What was checked
 =================================  ===================================================  ======
 Check                              What it holds                                        Result
 =================================  ===================================================  ======
-``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: setup and slew fail, DRC open on a tool row, the rest passes (fifth release 1.1 run)
+``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: DRC open on a tool row, the rest passes (sixth release 1.1 run)
                                    LVS, power, IR drop, slack, clocks, electrical, DRC
 bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
                                    every cycle
-own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the candidate's database, and each fails on its planted fault (fifth release 1.1 run)
+own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (sixth release 1.1 run)
                                    chains, M4 spacing over the GDS, targets and
                                    floorplan checks, each also on its planted fault
 view read-back (``make views``)    views against the database, black box against flat   passes; differences in the section Hand-off views above
@@ -390,9 +388,9 @@ view read-back (``make views``)    views against the database, black box against
 =================================  ===================================================  ======
 
 Inside the block, the worst setup and hold slack after extraction are
--11.4 ps for setup at SS, and +22.2, +20.9 and +11.7 ps for hold at SS, TT
-and FF (fifth release 1.1 run). No pin breaks the capacitance limit, and
-the slew misses are those above.
++3.7 ps for setup at SS, and +23.8, +20.9 and +12.1 ps for hold at SS, TT
+and FF (sixth release 1.1 run). No pin breaks the slew or capacitance
+limit.
 
 What was not checked: capture mode of the scan chains (only shift is
 simulated), DRC over the whole die (``signoff`` drc judges a sample of
