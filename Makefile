@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
+.PHONY: eco-sources synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -177,6 +177,25 @@ m4-spacing-fault: $(BUILD)/finish/smg_tile.gds
 	@if $(PYTHON) scripts/check_m4_spacing.py $(BUILD)/fault/m4_spacing.gds > $(BUILD)/fault/m4_spacing.log; then \
 	  echo "M4 spacing check passed two wires 24 nm apart"; exit 1; \
 	else grep -h "M4 SPACING FAIL" $(BUILD)/fault/m4_spacing.log; fi
+
+# Release 1.2: the saturation count as a functional ECO on release 1.1's
+# final database. The patches in eco/ are applied to a copy of the sources.
+SAT_BUILD ?= build/smg_tile_sat
+SAT_SRC := $(SAT_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/xcheck/*.sv tests/scan/*.sv))
+
+eco-sources: $(SAT_SRC)/ready
+
+$(SAT_SRC)/key: $(ECO_PATCHES) $(ECO_INPUTS) FORCE
+	$(key)
+$(SAT_SRC)/ready: $(SAT_SRC)/key
+	rm -rf $(SAT_SRC)/rtl $(SAT_SRC)/tb $(SAT_SRC)/model $(SAT_SRC)/tests
+	mkdir -p $(SAT_SRC)/tests
+	cp -r rtl tb model $(SAT_SRC)/
+	cp -r tests/xcheck tests/scan $(SAT_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(SAT_SRC) < $$patch || exit 1; done
+	touch $@
 
 # The test command of every landing
 SIGNOFF_CONFIG := signoff/smg_tile.toml

@@ -197,8 +197,36 @@ Bits       Field
 57         pass of the configuration last taken
 63:58      zero
 71:64      brick width W
-95:72      zero
+79:72      clipped points since reset, saturating at 255 (release 1.2;
+           zero in earlier releases)
+95:80      zero
 =========  =================================================================
+
+**Clipped points.** A point is clipped when any saturation of the
+specification's arithmetic changes its argument while the point is
+computed: one of the operator products, ``r``, ``z``, the ``alpha`` and
+``beta`` products, the sum that gives ``d'``, or ``u'``. A point counts once,
+however many of its steps clip. In a smoothing brick every interior point is
+computed. In a restriction brick only the steps up to ``r`` are computed, and
+only at interior points, so boundary points never count.
+
+The count covers every point that leaves the lane before the end of the
+cycle that follows the request's transfer. A point leaves the lane in the
+cycle in which its result is complete: ``u'`` and ``d'`` in a smoothing
+brick, ``r`` in a restriction brick. The field therefore covers every point
+of the update beats ahead of the status beat, and it can also cover points
+whose update beats follow the status beat.
+
+In a smoothing brick the ports show exactly which points are covered. With
+the request transferred at edge ``R`` and a direction beat transferred at
+edge ``E``, the first point of the beat's pair is covered when ``E <= R - 11``
+and the second point when ``E <= R - 12``, since the lane never stalls. In a
+restriction brick a point leaves the lane six cycles after it starts, and
+when it starts depends on the plane buffers, so the ports bound the count
+only: every point of the brick up to the point that completes a coarse beat
+already sent is covered, and no point whose window rows have not all been
+received. A request sent while the lane is idle covers every point of the
+bricks before it.
 
 Restriction stream (m_res)
 --------------------------
