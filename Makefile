@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: eco-sources synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
+.PHONY: eco-sources sat-function sat-checks sat-synth sat-patch sat-route sat-finish sat-views synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -197,10 +197,55 @@ $(SAT_SRC)/ready: $(SAT_SRC)/key
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(SAT_SRC) < $$patch || exit 1; done
 	touch $@
 
+SAT_RTL := $(addprefix $(SAT_SRC)/,$(RTL))
+$(SAT_RTL): $(SAT_SRC)/ready ;
+$(BUILD)/cts/scan_chains.txt: $(BUILD)/cts/smg_tile.odb ;
+
+SAT_ENV = BUILD_DIR=$(abspath $(SAT_BUILD))
+
+sat-synth: $(SAT_BUILD)/synth/smg_tile.v
+sat-patch: $(SAT_BUILD)/sat_patch/smg_tile.odb
+sat-route: $(SAT_BUILD)/sat_route/smg_tile.odb
+sat-finish: $(SAT_BUILD)/finish/smg_tile.odb
+sat-views: $(SAT_BUILD)/views/readback.txt
+
+$(SAT_BUILD)/synth/key: flow/synth.tcl $(SETTINGS) $(SAT_RTL) FORCE
+	$(key)
+$(SAT_BUILD)/synth/smg_tile.v: $(SAT_BUILD)/synth/key
+	$(SAT_ENV) RTL_FILES="$(abspath $(SAT_RTL))" $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log
+
+# The patch starts from release 1.1's final database, its synthesized
+# netlist and its scan chains
+$(SAT_BUILD)/sat_patch/key: flow/sat_cones.tcl flow/sat_patch.tcl flow/sat_common.tcl flow/scan.tcl flow/stubs.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
+    $(SAT_BUILD)/synth/smg_tile.v $(BUILD)/synth/smg_tile.v $(BUILD)/finish/smg_tile.odb $(BUILD)/cts/scan_chains.txt FORCE
+	$(key)
+$(SAT_BUILD)/sat_patch/smg_tile.odb: $(SAT_BUILD)/sat_patch/key
+	$(SAT_ENV) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
+	  $(OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log
+	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_CHAINS=$(abspath $(BUILD)/cts/scan_chains.txt) \
+	  $(OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log
+
+$(SAT_BUILD)/sat_route/key: flow/sat_route.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_patch/smg_tile.odb FORCE
+	$(key)
+$(SAT_BUILD)/sat_route/smg_tile.odb: $(SAT_BUILD)/sat_route/key
+	$(SAT_ENV) $(OPENROAD) flow/sat_route.tcl > $(@D)/route.log
+
+$(SAT_BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
+	$(key)
+$(SAT_BUILD)/finish/smg_tile.odb: $(SAT_BUILD)/finish/key
+	$(SAT_ENV) FINISH_INPUT=sat_route $(OPENROAD) flow/finish.tcl > $(@D)/finish.log
+$(SAT_BUILD)/finish/smg_tile.gds: $(SAT_BUILD)/finish/smg_tile.odb
+
+$(SAT_BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/finish/smg_tile.odb $(SAT_BUILD)/finish/smg_tile.gds FORCE
+	$(key)
+$(SAT_BUILD)/views/readback.txt: $(SAT_BUILD)/views/key
+	$(SAT_ENV) $(OPENROAD) flow/views.tcl > $(@D)/views.log
+	$(SAT_ENV) $(OPENROAD) flow/views_check.tcl > $(@D)/check.log
+
 # The test command of every landing
 SIGNOFF_CONFIG := signoff/smg_tile.toml
 
-ci: model-test xcheck function ci-flow early
+ci: model-test xcheck function ci-flow early sat-function
 	$(MAKE) check-floorplan check-floorplan-fault CHECKED=$(BUILD)/ci/smg_tile.odb
 
 model-test:
@@ -212,25 +257,54 @@ xcheck:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
+# Release 1.2's model, reset check and function checks on the patched sources
+sat-function: $(SAT_SRC)/ready
+	python3 -m pytest -q $(SAT_SRC)/model
+	BUILD=$(SAT_BUILD) DESIGN=eco/smg_tile_sat.json BENCH_DIR=$(SAT_SRC)/tests/xcheck scripts/xcheck.sh
+	signoff run $(SAT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SAT_BUILD)/signoff-function
+
 early: $(BUILD)/ci/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/smg_tile.odb --out $(BUILD)/signoff-early
 
-# Every stage from a clean checkout to GDS, the whole sign-off in both modes,
-# the hand-off views, and our own checks. Not part of CI: it takes about
-# four hours at 12 threads. The sign-off run goes on beside the views and our
-# own checks, and every one of them runs even when another fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv in the same run, after a
-# change that moves the main figures.
+# Our own checks on release 1.2's database, patched RTL and chains
+SAT_CHECK_ENV = BUILD=$(SAT_BUILD) CHAINS=$(abspath $(SAT_BUILD)/sat_patch/scan_chains.txt)
+
+sat-checks: $(SAT_BUILD)/finish/smg_tile.odb $(SAT_SRC)/ready
+	status=0; \
+	BUILD=$(SAT_BUILD) DESIGN=eco/smg_tile_sat.json BENCH_DIR=$(SAT_SRC)/tests/xcheck scripts/xcheck.sh || status=1; \
+	$(SAT_CHECK_ENV) scripts/scan_shift.sh || status=1; \
+	$(SAT_CHECK_ENV) scripts/scan_shift_fault.sh || status=1; \
+	$(PYTHON) scripts/check_m4_spacing.py $(SAT_BUILD)/finish/smg_tile.gds || status=1; \
+	CHECK_ODB=$(SAT_BUILD)/finish/smg_tile.odb $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	CHECK_ODB=$(SAT_BUILD)/finish/smg_tile.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Every stage from a clean checkout to GDS, release 1.1 and then the ECO of
+# release 1.2 on its database, the whole sign-off of both in both modes,
+# the hand-off views, and our own checks. Not part of CI: it takes hours.
+# Each sign-off run goes on beside the views and our own checks, and every
+# one of them runs even when another fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv in the same run, after a change that moves the main
+# figures.
+SAT_CONFIG := signoff/smg_tile_sat.toml
+
 signoff: $(BUILD)/finish/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) views views-fault || status=1; \
 	$(MAKE) xcheck scan-sim scan-sim-fault m4-spacing m4-spacing-fault || status=1; \
 	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb || status=1; \
+	$(MAKE) sat-finish || status=1; \
+	mkdir -p $(SAT_BUILD); \
+	signoff run $(SAT_CONFIG) $(SAT_SIGNOFF_FLAGS) --out $(SAT_BUILD)/signoff > $(SAT_BUILD)/signoff.log 2>&1 & sat_run=$$!; \
+	$(MAKE) sat-views sat-checks || status=1; \
 	wait $$run; \
+	wait $$sat_run; \
 	tail -1 $(BUILD)/signoff.log; \
+	tail -1 $(SAT_BUILD)/signoff.log; \
 	if [ $$status != 0 ]; then echo "an own check failed"; exit 1; fi; \
-	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(BUILD)/signoff.log)
+	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(BUILD)/signoff.log) && \
+	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(SAT_BUILD)/signoff.log)
 
 clean:
 	rm -rf $(BUILD)

@@ -236,19 +236,23 @@ slow corner, or when the first buffer's net passes both 40 ps and its own
 slew before by 2 ps. The groups are taken in order of their latest
 register, so that the group judged is the furthest of its gate. This step
 runs again at the end of the stage, after the hold and setup repair and
-the last legalization. The
-builder leaves some of its buffers, and the skid gate, on the SRAM block
-and its channel until that legalization, which moved the skid gate and
-its first buffer 23.5 um east in the second release 1.1 run, after every
-branch below them had been judged, and left skid registers beside the gate
-54.5 ps late at sign-off.
+the last legalization. Clock gates and our own clock buffers are kept off
+the SRAM block and its channel before any branch is judged. In the second
+release 1.1 run the builder had left the skid gate and its first buffer
+there, and the last legalization moved them 23.5 um east after every branch
+below them had been judged, which left skid registers 54.5 ps late at
+sign-off. In the sixth release 1.1 run, with both changes, the port
+registers were within 42.6 ps of the mean arrival at SS, against the limit
+of 47 ps.
 The chains are then stitched again in the order of clock branch,
 leaf and location, and cut into 16 chains of equal length, so that few scan
 links cross between leaves.
 
-Every input arrives at the mean clock latency with no minimum delay, and
-5% OCV on a latency of about 460 ps leaves each input register about 100 ps
-short of hold at the slow corner. That hold is repaired with the HB delay
+Every input arrives at the mean clock latency with no minimum delay, so an
+input register whose clock arrives late, and takes the 5% OCV on its
+latency, is short of hold. In the sixth release 1.1 run the mean arrival at
+the registers was 385 ps at SS (sign-off), and the tree stage estimated
+the latest register's arrival, with the late derate, at 446 ps. That hold is repaired with the HB delay
 cells, which stand just outside the ring strips for the ring inputs.
 
 Throughput and latency
@@ -375,9 +379,13 @@ Timing budgets
 --------------
 
 At the slow corner a register-to-register stage has 941 ps less 25 ps of
-uncertainty, about 45 ps of OCV on the clock and data paths, about 70 ps of
-clock-to-output (SDFHx1) and about 30 ps of setup, so about 770 ps of
-logic. West inputs and east outputs are given 375 ps outside the tile,
+uncertainty, about 70 ps of clock-to-output (SDFHx1) and about 30 ps of
+setup. The 5% OCV costs 5% of the data path and 5% of each clock path's
+part that the launch and capture registers do not share. With a mean
+insertion of 385 ps, two registers on one leaf share all but the last
+30 ps or so and leave about 770 ps of logic, while two whose clocks part
+at the root lose another 38 ps or so (0.1 x 385 ps) and leave about
+737 ps. West inputs and east outputs are given 375 ps outside the tile,
 which leaves 566 ps inside from the mean clock arrival, and the ring ports
 470 ps, which leaves 471 ps. Every output leaves from a register, and the
 inputs reach their port registers through little logic. After the trial

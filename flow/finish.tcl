@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] stubs.tcl]
 set_thread_count $threads
 set out [stage finish]
 
-read_db $build/hold2/$design.odb
+# The release's finish reads the hold2 stage, and release 1.2's the ECO's
+# routing (FINISH_INPUT=sat_route)
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "hold2"}]
+read_db $build/$input/$design.odb
 read_libraries
 
 # Fill

@@ -10,9 +10,12 @@ mkdir -p "$out"
 sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/cells.v"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN and BENCH_DIR name release 1.2's patched sources
+design=${DESIGN:-design.json}
+bench=${BENCH_DIR:-tests/xcheck}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 iverilog -g2012 -o "$out/xcheck.vvp" -s smg_tile_xcheck_tb \
   "$out/cells.v" macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv $files \
-  tests/xcheck/smg_tile_xcheck_tb.sv 2>&1 | tee "$out/build.log"
+  "$bench/smg_tile_xcheck_tb.sv" 2>&1 | tee "$out/build.log"
 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
 grep -q "^XCHECK PASS" "$out/run.log"

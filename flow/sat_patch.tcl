@@ -1,0 +1,435 @@
+# ECO patch: release 1.2's new and changed registers, with the fan-in cones
+# that flow/sat_cones.tcl found, copied into release 1.1's final database.
+# Every cell of the release stays where it is.
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] stubs.tcl]
+source [file join [file dirname [info script]] retry.tcl]
+source [file join [file dirname [info script]] sat_common.tcl]
+set_thread_count $threads
+set out [stage sat_patch]
+
+read_db $::env(RELEASE_ODB)
+load_corners
+source $out/cones.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+# The finish stage's stubs on unloaded macro pins go back to obstructions
+# until the routing is done
+foreach pin [unloaded_macro_pins] {
+  odb::dbWire_destroy [[[lindex $pin 0] getNet] getWire]
+}
+puts "stub obstructions: [stub_obstructions]"
+
+# Fill goes back once the new cells are placed
+global_route -start_incremental
+remove_fillers
+set start {}
+foreach inst [$block getInsts] {
+  dict set start $inst [$inst getPlacementStatus]
+}
+
+# Boundary nets of the cones in the release's database
+proc release_net {source} {
+  set block [ord::get_db_block]
+  lassign $source kind name pin
+  switch $kind {
+    port {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "ECO patch: no port $name"
+      }
+      return [$port getNet]
+    }
+    register {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO patch: no register $name"
+      }
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_[plain $name]"]
+        [$inst findITerm QN] connect $net
+      }
+      return $net
+    }
+    macro {
+      set inst [$block findInst $name]
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  error "ECO patch: unknown boundary $source"
+}
+
+# New registers, as scan flops of the same drive and threshold voltage
+set scan_enable [[$block findBTerm scan_en] getNet]
+set added {}
+set touched {}
+foreach entry $sat_added {
+  lassign $entry name master d_net qn_net clock
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$} $master -> drive vt]} {
+    error "ECO patch: register $name is a $master"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "ECO patch: register $name is already in the release"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  dict set added $inst [list $d_net $qn_net $clock]
+}
+
+# Nets of the new netlist: the boundary maps onto the release's nets, the
+# rest are created
+set nets {}
+foreach {net source} $sat_boundary {
+  dict set nets $net [release_net $source]
+}
+set serial 0
+proc eco_net {name} {
+  global nets block serial
+  if {![dict exists $nets $name]} {
+    dict set nets $name [odb::dbNet_create $block eco_net_[incr serial]]
+  }
+  return [dict get $nets $name]
+}
+
+# Cone cells keep their unit's path, so that those of a fenced unit can
+# join its fence
+set cells {}
+set cell_serial 0
+foreach entry $sat_cells {
+  lassign $entry name master pins
+  set path [regsub {\.[^.]*$} $name {}]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $path.eco_[incr cell_serial]]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    set release_net [eco_net $net]
+    $iterm connect $release_net
+    dict set touched $release_net 1
+  }
+  lappend cells $inst
+}
+dict for {inst entry} $added {
+  lassign $entry d_net qn_net
+  [$inst findITerm D] connect [eco_net $d_net]
+  set net [eco_net $qn_net]
+  [$inst findITerm QN] connect $net
+  dict set touched $net 1
+}
+
+# Changed registers take their new cone, and the old one is swept
+set removed {}
+proc sweep {net} {
+  global removed touched start
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    dict unset touched $net
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^(SDFH|ICG|fake)} $master]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed [list [$driver getName] $master]
+  dict unset start $driver
+  odb::dbInst_destroy $driver
+  dict unset touched $net
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    dict set touched $input 1
+    sweep $input
+  }
+}
+foreach entry $sat_changed {
+  lassign $entry name d_net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    error "ECO patch: changed register $name is not a scan flop of the release"
+  }
+  set iterm [$inst findITerm D]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [eco_net $d_net]
+  dict set touched [eco_net $d_net] 1
+  sweep $old
+}
+
+# Places: each new cell at the centre of the placed pins on its nets,
+# repeated so that cells deep in a cone follow their neighbours
+set new_cells [concat $cells [dict keys $added]]
+set placed {}
+foreach inst $new_cells {
+  dict set placed $inst 0
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set sx 0
+    set sy 0
+    set n 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || $net eq $scan_enable} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $placed $neighbour] && ![dict get $placed $neighbour]} {
+          continue
+        }
+        if {[[$neighbour getMaster] isBlock]} {
+          lassign [pin_center $other] x y
+        } else {
+          lassign [$neighbour getLocation] x y
+        }
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr n
+      }
+    }
+    if {$n > 0} {
+      $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+      dict set placed $inst 1
+    }
+  }
+}
+dict for {inst done} $placed {
+  if {!$done} {
+    error "ECO patch: no placed neighbour for [$inst getName]"
+  }
+}
+
+# Clock: the nearest leaf buffer below the register's clock gate, or on the
+# free tree for the clock port
+proc leaf_nets {net} {
+  set leaves {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        lappend front [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDFH* $master]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set clock_report [open $out/clocks.txt w]
+puts $clock_report "# register leaf_net leaf_driver distance_um"
+set clock_net [[$block findBTerm clk] getNet]
+dict for {inst entry} $added {
+  lassign [lindex $entry 2] kind source
+  if {$kind eq "gate"} {
+    set gate [$block findInst $source]
+    if {$gate eq "NULL"} {
+      error "ECO patch: no clock gate $source"
+    }
+    set root [[$gate findITerm GCLK] getNet]
+  } else {
+    set root $clock_net
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance -1
+  foreach leaf [leaf_nets $root] {
+    lassign [pin_center [net_driver $leaf]] lx ly
+    set d [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < 0 || $d < $distance} {
+      set best $leaf
+      set distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "ECO patch: no clock leaf for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $best
+  dict set touched $best 1
+  puts $clock_report [format "%s %s %s %.1f" [$inst getName] [$best getName] \
+    [[[net_driver $best] getInst] getName] [ord::dbu_to_microns $distance]]
+}
+close $clock_report
+
+# Scan: each new flop goes into a chain just ahead of the nearest flop on
+# its own clock leaf, which keeps the chain's ports and its order by leaf,
+# and takes that flop's branch of the scan enable
+set chains {}
+set chain_of {}
+set file [open $::env(RELEASE_CHAINS)]
+set header {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^chain ([0-9]+)$} $line -> chain]} {
+    dict set chains $chain {}
+  } elseif {[info exists chain] && [string trim $line] ne ""} {
+    dict lappend chains $chain [string trim $line]
+    dict set chain_of [plain [string trim $line]] $chain
+  }
+}
+close $file
+set scan_report [open $out/scan_links.txt w]
+dict for {inst entry} $added {
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [pin_center $inst] x y
+  set best ""
+  set distance -1
+  foreach candidates [list [$leaf getITerms] [$block getInsts]] {
+    foreach item $candidates {
+      set other [expr {[string match *dbITerm* $item] ? [$item getInst] : $item}]
+      if {$other eq $inst || [dict exists $added $other] || ![string match SDFH* [[$other getMaster] getName]]} {
+        continue
+      }
+      lassign [pin_center $other] ox oy
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < 0 || $d < $distance} {
+        set best $other
+        set distance $d
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  set enable [[$best findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable
+  dict set touched $enable 1
+  set scan_in [$best findITerm SI]
+  set link [$scan_in getNet]
+  $scan_in disconnect
+  [$inst findITerm SI] connect $link
+  $scan_in connect [[$inst findITerm QN] getNet]
+  dict set touched $link 1
+  dict set touched [[$inst findITerm QN] getNet] 1
+  set chain [dict get $chain_of [plain [$best getName]]]
+  set members [dict get $chains $chain]
+  set index [lsearch -exact $members [$best getName]]
+  dict set chains $chain [linsert $members $index [$inst getName]]
+  puts $scan_report [format "%s ahead of %s in chain %d" [$inst getName] [$best getName] $chain]
+}
+close $scan_report
+set file [open $out/scan_chains.txt w]
+puts $file "# chain scan_in scan_out flops inverted"
+dict for {chain members} $chains {
+  set count [llength $members]
+  puts $file "$chain scan_in\[$chain\] scan_out\[$chain\] $count [expr {$count % 2}]"
+}
+dict for {chain members} $chains {
+  puts $file "\nchain $chain"
+  foreach name $members {
+    puts $file $name
+  }
+}
+close $file
+
+# Fences: a new cell joins the fence that holds every cell of its unit
+set unit_groups {}
+foreach inst [dict keys $start] {
+  set path [regsub {\.[^.]*$} [$inst getName] {}]
+  dict set unit_groups $path [$inst getGroup] 1
+}
+set joined 0
+foreach inst $new_cells {
+  set path [regsub {\.[^.]*$} [$inst getName] {}]
+  if {![dict exists $unit_groups $path]} {
+    continue
+  }
+  set groups [dict keys [dict get $unit_groups $path]]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    [lindex $groups 0] addInst $inst
+    incr joined
+  }
+}
+puts "new cells joining fences: $joined"
+
+# Legalization of the new cells alone
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {100 60}
+dict for {inst status} $start {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Records
+set file [open $out/added.txt w]
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts $file [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $file
+set file [open $out/removed.txt w]
+foreach entry $removed {
+  puts $file [join $entry]
+}
+close $file
+set file [open $out/touched.txt w]
+foreach net [dict keys $touched] {
+  puts $file [$net getName]
+}
+close $file
+puts "ECO patch: [llength $new_cells] cells added ([dict size $added] registers), [llength $removed] removed, [dict size $touched] nets to route"
+
+# Global routing of the changed nets, and timing on its estimate
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+fill_gaps
+write_db $out/$design.odb
+
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_func
+eco_paths $out before_routing
