@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: eco-sources sat-function sat-checks sat-synth sat-patch sat-route sat-finish sat-views synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
+.PHONY: eco-sources sat-function sat-checks sat-synth sat-patch sat-route sat-repair sat-finish sat-views synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -206,6 +206,7 @@ SAT_ENV = BUILD_DIR=$(abspath $(SAT_BUILD))
 sat-synth: $(SAT_BUILD)/synth/smg_tile.v
 sat-patch: $(SAT_BUILD)/sat_patch/smg_tile.odb
 sat-route: $(SAT_BUILD)/sat_route/smg_tile.odb
+sat-repair: $(SAT_BUILD)/sat_repair/smg_tile.odb
 sat-finish: $(SAT_BUILD)/finish/smg_tile.odb
 sat-views: $(SAT_BUILD)/views/readback.txt
 
@@ -230,10 +231,15 @@ $(SAT_BUILD)/sat_route/key: flow/sat_route.tcl flow/sat_common.tcl flow/retry.tc
 $(SAT_BUILD)/sat_route/smg_tile.odb: $(SAT_BUILD)/sat_route/key
 	$(SAT_ENV) $(OPENROAD) flow/sat_route.tcl > $(@D)/route.log
 
-$(SAT_BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
+$(SAT_BUILD)/sat_repair/key: flow/sat_repair.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
+	$(key)
+$(SAT_BUILD)/sat_repair/smg_tile.odb: $(SAT_BUILD)/sat_repair/key
+	$(SAT_ENV) $(OPENROAD) flow/sat_repair.tcl > $(@D)/repair.log
+
+$(SAT_BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_repair/smg_tile.odb FORCE
 	$(key)
 $(SAT_BUILD)/finish/smg_tile.odb: $(SAT_BUILD)/finish/key
-	$(SAT_ENV) FINISH_INPUT=sat_route $(OPENROAD) flow/finish.tcl > $(@D)/finish.log
+	$(SAT_ENV) FINISH_INPUT=sat_repair $(OPENROAD) flow/finish.tcl > $(@D)/finish.log
 $(SAT_BUILD)/finish/smg_tile.gds: $(SAT_BUILD)/finish/smg_tile.odb
 
 $(SAT_BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/finish/smg_tile.odb $(SAT_BUILD)/finish/smg_tile.gds FORCE

@@ -24,7 +24,7 @@ proc eco_paths {out tag} {
   report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold_$tag.txt
   set new {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *eco_* [$inst getName]] || [string match *clipped* [$inst getName]]} {
+    if {[regexp {eco_|clipped|^sat} [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           lappend new [$inst getName]/[[$iterm getMTerm] getName]
@@ -36,4 +36,61 @@ proc eco_paths {out tag} {
   report_checks -through [get_pins $new] -scenes slow -path_delay max -group_path_count 5 -digits 1 > $out/paths_new_slow_$tag.txt
   report_checks -through [get_pins $new] -scenes {slow fast typ} -path_delay min -group_path_count 5 -digits 1 > $out/paths_new_hold_$tag.txt
   report_check_types -max_slew -max_capacitance -violators > $out/electrical_$tag.txt
+}
+
+# Slack in ps at one pin, worst over the given scenes
+proc pin_slack {pin delay scenes} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pin -path_delay $delay -scenes $scenes -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Cells of the same kind (the name less its drive strength) and threshold
+# voltage with more area, smallest first, leaving out the barred ones
+proc larger_cells {master} {
+  set pattern {^([A-Z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$}
+  if {![regexp $pattern $master -> stem flavour]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      set name [$cell getName]
+      if {![regexp $pattern $name -> cell_stem cell_flavour] || $cell_stem ne $stem || $cell_flavour ne $flavour} {
+        continue
+      }
+      if {[string match *xp*_ASAP7* $name] || [string match *x1p*_ASAP7* $name] || [regexp {^(ICG|DFFHQx4)} $name]} {
+        continue
+      }
+      dict set sizes $name [expr {[$cell getWidth] * [$cell getHeight]}]
+    }
+  }
+  if {![dict exists $sizes $master]} {
+    return {}
+  }
+  set area [dict get $sizes $master]
+  set larger {}
+  foreach {name size} [lsort -integer -stride 2 -index 1 $sizes] {
+    if {$size > $area} {
+      lappend larger $name
+    }
+  }
+  return $larger
+}
+
+# Pins in a report_check_types listing of slew and capacitance violators
+proc electrical_violators {path} {
+  set pins {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "electrical repair: can't read the line '$line' of $path"
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
 }

@@ -282,17 +282,17 @@ set file [open $out/cones.tcl w]
 puts $file "# Written by flow/sat_cones.tcl from [file tail $::env(SAT_NETLIST)]"
 puts $file "set sat_added {"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $added]] {
-  puts $file "  [list [$inst getName] [[$inst getMaster] getName] [[[$inst findITerm D] getNet] getName] [[[$inst findITerm QN] getNet] getName] [clock_source $inst]]"
+  puts $file "  [list [list [$inst getName] [[$inst getMaster] getName] [[[$inst findITerm D] getNet] getName] [[[$inst findITerm QN] getNet] getName] [clock_source $inst]]]"
 }
 puts $file "}"
 puts $file "set sat_changed {"
 foreach inst [dict keys $changed] {
-  puts $file "  [list [$inst getName] [[[$inst findITerm D] getNet] getName]]"
+  puts $file "  [list [list [$inst getName] [[[$inst findITerm D] getNet] getName]]]"
 }
 puts $file "}"
 puts $file "set sat_cells {"
 foreach cell $cells {
-  puts $file "  [list {*}$cell]"
+  puts $file "  [list $cell]"
 }
 puts $file "}"
 puts $file "set sat_boundary {"

@@ -25,7 +25,10 @@ proc plain {name} {
 # The finish stage's stubs on unloaded macro pins go back to obstructions
 # until the routing is done
 foreach pin [unloaded_macro_pins] {
-  odb::dbWire_destroy [[[lindex $pin 0] getNet] getWire]
+  set wire [[[lindex $pin 0] getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
 puts "stub obstructions: [stub_obstructions]"
 
@@ -65,8 +68,23 @@ proc release_net {source} {
       set inst [$block findInst $name]
       return [[$inst findITerm $pin] getNet]
     }
+    cell {
+      global instances
+      if {![dict exists $instances $name]} {
+        error "ECO patch: the release has no gate $name"
+      }
+      set iterm [[dict get $instances $name] findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        error "ECO patch: $name/$pin is not a driven output"
+      }
+      return [$iterm getNet]
+    }
   }
   error "ECO patch: unknown boundary $source"
+}
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [plain [$inst getName]] $inst
 }
 
 # New registers, as scan flops of the same drive and threshold voltage
@@ -252,13 +270,14 @@ proc leaf_nets {net} {
   }
   return $leaves
 }
+# The driving pin of a clock net, or its port
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
-  return NULL
+  return [lindex [$net getBTerms] 0]
 }
 set clock_report [open $out/clocks.txt w]
 puts $clock_report "# register leaf_net leaf_driver distance_um"
@@ -290,8 +309,9 @@ dict for {inst entry} $added {
   }
   [$inst findITerm CLK] connect $best
   dict set touched $best 1
-  puts $clock_report [format "%s %s %s %.1f" [$inst getName] [$best getName] \
-    [[[net_driver $best] getInst] getName] [ord::dbu_to_microns $distance]]
+  set driver [net_driver $best]
+  set driver_name [expr {[string match *dbITerm* $driver] ? [[$driver getInst] getName] : [$driver getName]}]
+  puts $clock_report [format "%s %s %s %.1f" [$inst getName] [$best getName] $driver_name [ord::dbu_to_microns $distance]]
 }
 close $clock_report
 

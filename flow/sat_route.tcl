@@ -1,5 +1,6 @@
 # ECO routing: detailed routing of the nets that the patch changed, on
-# release 1.1's wiring, and timing at SS, TT and FF on fresh extraction
+# release 1.1's wiring. Timing is read on fresh extraction by the repair
+# stage that follows.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
@@ -10,7 +11,7 @@ set out [stage sat_route]
 set script [file normalize [info script]]
 
 proc route_and_report {} {
-  global out design platform sdc_func
+  global out design
   route_detailed $out/drc.rpt
   if {![design_is_routed]} {
     write_db $out/failed.odb
@@ -18,16 +19,6 @@ proc route_and_report {} {
   }
   write_db $out/$design.odb
   wire_report $out/clock_wires.txt detailed_route clock
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$design.spef
-  foreach corner {slow fast typ} {
-    read_spef -corner $corner $out/$design.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $sdc_func
-  eco_paths $out after_routing
 }
 
 # A further try after DRT-1231 (flow/retry.tcl)
