@@ -393,3 +393,90 @@ placement the tightest input path (``s_plane_tvalid`` into the status
 logic) had 11.6 ps of slack. The SRAMs' clock-to-output is 218 ps in their typical view, 240 ps
 with the 10% derate that a typical-only view gets, and their read data are
 registered before any logic.
+
+Release 1.2: clipped points
+---------------------------
+
+Release 1.2 adds the count of clipped points to the status beat (interface
+document, section "Update stream"). It is made as a functional ECO on
+release 1.1's final database, so release 1.1's RTL, flow and database stay
+as they are and the change is a patch on both.
+
+**Logic.** Each rounded product (``smg_mul_rne``) gets a flag register on
+its second stage, set when the rounded value was outside the 24-bit range.
+The flag then travels with its point on the stage clocks that the point's
+other registers use:
+
+=====  ==================================================================
+Stage  Flag
+=====  ==================================================================
+L4     the six operator products' flags
+L5     ``residual_clipped``: any L4 flag, or ``r`` saturated; interior
+       points only
+L6-L7  carried
+L8     or the flag of ``z``
+L9     carried
+L10    ``update_clipped``: or the flags of the ``alpha`` and ``beta``
+       products, ``d'`` saturated, or ``u + pa + pb`` outside the range
+=====  ==================================================================
+
+The last term stands for ``u'`` because it only matters when ``d'`` did not
+saturate, and then ``d' = pa + pb`` exactly. The flag of ``z`` never rises,
+since ``dinv`` is below 1, but it is kept so that the lane follows the
+arithmetic step for step. The output unit counts a point when
+``update_valid`` and ``update_clipped`` are high, or ``residual_valid`` and
+``residual_clipped``. The two never rise together, since a brick is either a
+smoothing or a restriction brick. The count stops at 255 and is cleared by
+the unit's reset. The status register takes the count's next value on the
+edge after the request's transfer, beside the other status fields, and the
+output register places it in bits 79:72.
+
+The ECO adds 31 registers (the 9 product flags, 6 lane flags, the 8-bit
+count and its 8-bit copy in the status register) and changes 8 (bits 79:72
+of the ``m_upd_tdata`` register). It needs no new clock gate: every new
+register sits behind a gate that the release already has, or on the free
+clock.
+
+**How the ECO is made.** The patched RTL is synthesized with the release's
+synthesis script. Names of registers match between the two netlists and
+names of gates and nets do not, so the patch is found by registers:
+
+* new registers are those whose names the release's netlist lacks, and
+  changed registers those that a new register reaches through logic;
+* the fan-in cone of each of them is traced in the patched netlist down to
+  registers, ports and macros;
+* a gate of the cone whose master and input nets match a gate of the
+  release's netlist is not copied, and its output in the release's database
+  is used instead;
+* the remaining gates are created in the database, the changed registers
+  take their new cones, and gates of the release left without loads are
+  removed.
+
+With the frozen RTL the cones hold 4,037 gates, 878 of which the release
+already has, so 3,159 are copied. The rounded products' flags need copies of
+the second-stage adders, because synthesis builds the adder and the range
+test as one structure, and most of the copies are there. The sweep removes
+the old read select of bits 79:72 of the update FIFO (104 gates in the trial
+on the placed database).
+
+New cells are placed at the centre of the pins that they connect to and
+legalized with every cell of the release locked. A new cell joins the fence
+that holds every cell of its unit. A new register is a scan flip-flop
+clocked from the nearest leaf buffer below its clock gate, and it enters
+its scan chain just ahead of the nearest flip-flop on the same leaf, whose
+scan enable it shares, so the chains' ports stay as they are. The changed
+nets are routed incrementally, with the retry on DRT-1231 of the release's
+stages. A repair stage then works on the new cells alone: a new driver of a
+net over the slew or capacitance limit is sized up, a net of the release
+over the limit hands its new loads to a buffer, new drivers on paths short
+of 20 ps of setup margin are sized up, and an endpoint of new logic short
+of 5 ps of hold margin at any corner gets a delay cell.
+
+**Bounds.** The ECO's own sign-off holds the release's ports, pins, pin
+order, outline, placement and clock tree. Its goals on the figures of that
+comparison follow from the patch: no cell of the release moves or changes
+size, the cells added are the 3,190 of the patch plus the repair stage's
+buffers and delay cells (at most one delay cell for each of the 39 new and
+changed registers' endpoints and one buffer for each net of the release
+that the patch loads, a few hundred in all), and the nets rerouted are those
+that the patch and the repair touch.

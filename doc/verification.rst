@@ -108,6 +108,71 @@ closed word, both on the RTL and with the survivor in place (packets run:
 read). A read of a stale word would also show as a wrong coarse beat, which
 the scoreboard compares bit for bit.
 
+Release 1.2: clipped points
+---------------------------
+
+Release 1.2's bench and model are patches in ``eco/`` on the release 1.1
+files, applied to a copy under ``build/smg_tile_sat/src/``. The model marks
+each interior point whose computation changed an argument in any ``sat()``
+(restriction bricks stop at ``r``) and counts the marked points, stopping at
+255. Its tests cover each kind of clip alone, a point where four steps clip
+and counts once, nothing counted after ``r`` in a restriction brick,
+boundary points, and the stop at 255.
+
+The bench checks bits 79:72 of every status beat in every run, and bits
+95:80 as zero. In smoothing bricks the check is exact, from the rule of the
+interface document on the direction beats' edges. In restriction bricks the
+ports bound the count only (interface document, "Clipped points"), so the
+bench checks it between those bounds, exactly wherever the bounds agree,
+and always exactly on a request sent with the lane idle. The run names and
+their plusargs are those of release 1.1. Three runs were extended:
+
+==========  =======================================================================
+Run         Added for release 1.2
+==========  =======================================================================
+saturation  bricks with few clipped points in both passes, with requests inside
+            them, then an extreme brick that takes the count past 255. The run
+            fails unless it sees a count between 1 and 254, one past 255 clipped
+            points, and one where counting points and counting clipping steps
+            differ. Planted points where only ``d'`` clips.
+reset       a request before the mid-traffic reset and one early in the brick
+            after it. The run fails unless the count reads zero after the reset
+            and then counts again.
+restriction two bricks with few clipped points, five more requests and a request
+            with the lane idle. The run fails unless a restriction count below 255
+            is checked exactly.
+==========  =======================================================================
+
+Status beats checked on the patched RTL:
+
+============  =====  ==============
+Run           Exact  Within bounds
+============  =====  ==============
+credits       84     0
+saturation    22     0
+malformed     12     0
+backpressure  7      1
+reset         5      0
+config        4      0
+restriction   4      2
+mixed         2      0
+packets       2      0
+gapped        1      0
+============  =====  ==============
+
+The workload and operators runs send no status request. The twelve runs
+take about 2 s of simulation. ``signoff`` on the patched sources gives
+coverage of 489 of 489 lines and 179 of 179 branches, and 29 of 30 mutants
+caught over all modules and 20 of 20 in control logic, with the same
+survivor as release 1.1. Twelve faults planted by hand in the new RTL were
+each caught by the bench: a count that wraps past 255, a count without
+reset, the restriction count dropped, the count taken a cycle early, and
+each clip flag removed in turn. None of them is kept as a test. Two
+readings of the interface were chosen where it leaves room, and a correct
+RTL passes under either: a coarse beat counts as sent only if it was
+transferred before the request's edge, and a direction beat taken for a
+later brick shows that every earlier brick has left the lane.
+
 Own checks
 ----------
 
