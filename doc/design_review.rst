@@ -11,7 +11,12 @@ undrained SRAM planes is never needed. That change was reviewed on its own
 in the same way, and rows 11 and 12 come from it. Row 13 comes from the
 testbench's gapped run. Rows 14 to 16 come from a second reading of the plan,
 and each was run against the RTL as it stood, which already handled it. Row
-17 comes from a probe of the bench.
+17 comes from a probe of the bench. Rows 18 to 21 come from a review of
+release 1.1's floorplan, clock tree and power grid made in the same way,
+from the requirements, the specification and the interface document alone,
+without the flow's scripts or run records. Each was then checked against
+the reports of the sixth release 1.1 run and of its rebuild on a new
+machine, which gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +216,44 @@ and each was run against the RTL as it stood, which already handled it. Row
      - None yet. The throughput target is met on 64-plane bricks (703), and
        the bubble is stated in the specification. Open.
      - A probe of the bench with short bricks; no committed run holds it.
+   * - 18
+     - high
+     - The plane stream's skid registers sit at both ends of the SRAM block,
+       their gate is placed at their centre, on the block or its channel,
+       and legalization moved the gate and its first buffer 23.5 um east
+       after their branches were judged, which left skid registers 54.5 ps
+       from the mean arrival against the bar of 47 ps.
+     - Shown in the second release 1.1 run and fixed before the sixth: clock
+       gates and our own clock buffers are kept off the SRAM block and its
+       channel before any branch is judged, and the branch step runs again
+       after the last legalization. The specification's text, which still
+       described the second run, now gives both. The margin stays small.
+     - ``signoff`` clocks on every ``make signoff``: port registers within
+       42.6 ps of the mean at SS in the sixth release 1.1 run.
+   * - 19
+     - medium
+     - ``clk`` (y 121.5 um), ``rst_n`` and 27 ``s_dir`` pins face the west
+       SRAM column, so the clock port's net crosses 18 um of that column to
+       its buffer, and the specification put that buffer on the west side of
+       the channel, whose fence it described as taking only SRAM drivers and
+       hold buffers.
+     - The buffer stands in the channel fence by design, as the nearest rows
+       to the pin, and the Floorplan section now says so. Moving the west
+       pins off the SRAM column (all 131 ``s_plane`` pins south of the block,
+       the other 94 north of it) would shorten that net and keep the skid
+       registers together, but it changes the pin order that integration
+       holds, so it is planned for a release that changes the outline's
+       pins, not made here.
+     - ``signoff`` clocks and slack on every ``make signoff`` (clock slew
+       42.9 ps at TT, setup met, in the sixth release 1.1 run).
+   * - 20
+     - medium
+     - The budget's 45 ps of OCV holds only for registers that share all but
+       the last 30 ps of a 385 ps tree. Two registers whose clocks part at
+       the root lose another 38 ps, which leaves 737 ps of logic, not 770.
+       The hold paragraph gave a latency of 460 ps against the 385 ps mean.
+     - The Timing budgets section now derives the logic from the shared
+       part of the clock, 737 to 770 ps, and the hold paragraph gives the
+       mean (385 ps) and the latest register's estimate (446 ps).
+     - ``signoff`` slack with 5% OCV at every corner (setup +3.7 ps at SS in
+       the sixth release 1.1 run).

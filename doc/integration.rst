@@ -96,6 +96,26 @@ the clock, up to about 40 ps of hold at SS on the inputs, and it must
 allow 12.2 ps on the maximum clock-to-output at SS. Otherwise it should time the tile
 flat from the netlist and SPEF.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+release 1.1's final database: bits 79:72 of the status beat on ``m_upd``
+count the points whose results were clipped since reset, stopping at 255
+(Interface of smg_tile, section Update stream). The field reads zero in
+releases 1.0 and 1.1. The outline, the pins and their order, the ports, the
+placement of every cell of release 1.1 and its clock tree are unchanged, so
+a top built around release 1.1 takes release 1.2 without a change of
+floorplan. Its views come from the ECO's final database in
+``build/smg_tile_sat/views/``, with the same files and names as those of
+release 1.1 listed above, and are read back in the same way.
+
+Scan chains of release 1.2 hold the 31 new flip-flops, each placed in a
+chain just ahead of the nearest flip-flop on its clock leaf, so the chains
+differ in length. The ECO's chain report
+(``build/smg_tile_sat/sat_patch/scan_chains.txt``) gives the order, length
+and inversion of each chain.
+
 Pins
 ----
 

@@ -327,7 +327,11 @@ leaves 1.084 um on the east and 1.324 um on the north.
 * The eight plane-buffer SRAMs form two columns of four at mid-height on the
   west edge (x 1.08 to 46.53 um, y 59.94 to 147.96 um). The west column is
   mirrored, so every pin faces the 12 um channel between the columns, which
-  is a fence that takes only the drivers and hold buffers of SRAM inputs.
+  is a fence that takes only the drivers and hold buffers of SRAM inputs,
+  and the clock port's buffer with the tree builder's delay buffers on its
+  net. The ``clk`` pin (y 121.5 um) faces the west column, so those
+  buffers stand on the channel's west side, 18 um from the pin, the
+  nearest rows to it (section "Clocks, modes and scan").
 * The three register-file banks are exclusive fences in one column east of
   the SRAMs (x 52.5 to 92.9 um, y 38.9 to 168.8 um), bank 0 (plane z-1)
   north, bank 1 in the middle and bank 2 south, each as high as its cells

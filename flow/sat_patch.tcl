@@ -420,6 +420,67 @@ dict for {inst status} $start {
 }
 check_placement -verbose
 
+# Setup repair of the new logic on placement estimates. The copies of the
+# adders come from synthesis at minimum size, and the copy behind
+# residual_clipped read -244 ps at SS before this step on the trial on
+# the routed database. Every cell of the release and every net without a
+# new cell is dont-touch, so only new cells are sized and only new nets
+# buffered.
+foreach inst [$block getInsts] {
+  if {[dict exists $start $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names $inst 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set own 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [$iterm getInst]]} {
+      set own 1
+      break
+    }
+  }
+  if {!$own && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_func
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffer_removal
+
+# Repair buffers get names of the ECO and are legalized like the rest
+set repair_serial 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start $inst] && ![dict exists $new_names $inst]} {
+    $inst rename eco_repair_[incr repair_serial]
+    lappend new_cells $inst
+    dict set new_names $inst 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start $inst]} {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+detailed_placement -max_displacement {100 60}
+dict for {inst status} $start {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+puts "repair buffers: $repair_serial"
+
 # Records
 set file [open $out/added.txt w]
 foreach inst $new_cells {
@@ -449,7 +510,7 @@ global_route -end_incremental -congestion_report_file $out/congestion.rpt
 fill_gaps
 write_db $out/$design.odb
 
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $sdc_func
+# The release's nets carry no guides in the database, so timing before
+# routing is read on placement estimates
+estimate_parasitics -placement
 eco_paths $out before_routing

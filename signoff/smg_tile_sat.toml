@@ -32,8 +32,8 @@ reason = "scan chains are stitched by the flow after placement"
 [frozen]
 start = "build/smg_tile/finish/smg_tile.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*.eco_*", "*clipped*_reg", "sathold_*", "satbuf_*", "FILLER_*"]
-reason = "The ECO adds the cells of the clipped-point count's cones (named eco_ within their unit), its 31 registers (clipped in their names), which are also new clock sinks, and the repair stage's delay cells and buffers; fill cells are taken out around the new cells and placed again"
+except = ["*.eco_*", "eco_repair_*", "*clipped*_reg", "sathold_*", "satbuf_*", "FILLER_*"]
+reason = "The ECO adds the cells of the clipped-point count's cones (named eco_ within their unit) and the buffers of their setup repair (eco_repair_), its 31 registers (clipped in their names), which are also new clock sinks, and the repair stage's delay cells and buffers; fill cells are taken out around the new cells and placed again"
 
 [[goal]]
 figure = "cells_moved"
