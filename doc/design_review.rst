@@ -257,3 +257,20 @@ machine, which gave the same figures.
        mean (385 ps) and the latest register's estimate (446 ps).
      - ``signoff`` slack with 5% OCV at every corner (setup +3.7 ps at SS in
        the sixth release 1.1 run).
+   * - 21
+     - medium
+     - After the trial placement ``s_plane_tvalid`` reached the status logic
+       with 11.6 ps of slack. A port register 15 ps early, which the tree
+       stage leaves untreated, or 47 ps early, which the sign-off bar
+       allows, would take that path 3 to 35 ps past the limit.
+     - No failing case in the layout: on the rebuilt sixth release 1.1 run's
+       final database with its extraction, the worst path from
+       ``s_plane_tvalid`` (into the input buffer's clock gate) has 58.8 ps at
+       SS, and the tightest input path of the block (``m_upd_tready`` into
+       an update FIFO entry's clock gate) 6.1 ps. Registering
+       ``s_plane_tvalid`` before the status logic would need an RTL change
+       and a cycle of latency on the plane stream, so it is left for a
+       release that changes the RTL. The Timing budgets section keeps the
+       trial's figure as a trial's.
+     - ``signoff`` slack on every ``make signoff`` (port budgets at every
+       corner).

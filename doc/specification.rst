@@ -394,7 +394,10 @@ which leaves 566 ps inside from the mean clock arrival, and the ring ports
 470 ps, which leaves 471 ps. Every output leaves from a register, and the
 inputs reach their port registers through little logic. After the trial
 placement the tightest input path (``s_plane_tvalid`` into the status
-logic) had 11.6 ps of slack. The SRAMs' clock-to-output is 218 ps in their typical view, 240 ps
+logic) had 11.6 ps of slack. On the sixth release 1.1 run's final database,
+extracted, the worst path from ``s_plane_tvalid`` has 58.8 ps at SS and the
+tightest input path of the block (``m_upd_tready`` into an update FIFO
+entry's clock gate) 6.1 ps (design review, row 21). The SRAMs' clock-to-output is 218 ps in their typical view, 240 ps
 with the 10% derate that a typical-only view gets, and their read data are
 registered before any logic.
 
