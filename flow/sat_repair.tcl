@@ -277,6 +277,14 @@ dict for {name pin} $endpoints {
 }
 close $report
 
+# With nothing to repair the routed database goes on as it is
+if {[dict size $touched] == 0} {
+  puts "nothing to repair"
+  file copy -force $input $out/$design.odb
+  file copy -force $out/before.spef $out/after.spef
+  exit
+}
+
 # New cells legalized with every cell of the release locked, then the
 # changed nets routed again
 set file [open $out/added.txt w]

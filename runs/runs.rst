@@ -370,6 +370,33 @@ bench's figures are in the second table.
      - 0 routing markers, 28 deck markers (tool row)
      - 12,178 (86,984 cells)
      - Release 1.1, sixth release run
+   * - rebuild of release 1.1 (clean clone of b421bff, ten threads, new machine)
+     - every stage, full sign-off, views and own checks; SIGNOFF OPEN on the DRC tool row
+     - +3.7 (sign-off)
+     - 0.0 (sign-off)
+     - +12.1 (FF, sign-off)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 12,178 (86,984 cells)
+     - Release 1.2, first ECO run
+   * - release 1.2 ECO trial on the rebuild's placed database (four threads)
+     - ECO patch (cones, placement, scan, global route)
+     - not read (no clock tree)
+     -
+     -
+     -
+     -
+     - 3,190 cells added, 104 removed
+     - Release 1.2, first ECO run
+   * - release 1.2 ECO trial on the rebuild's routed database, before the ECO and hold stages (four threads)
+     - ECO patch; then the setup repair of new cells alone
+     - -243.9 on residual_clipped (placement estimate), -21.1 after the repair
+     -
+     -
+     -
+     -
+     - 3,190 cells added, then 83 repair buffers
+     - Release 1.2, first ECO run
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,80 @@
+Release 1.2, first ECO run
+==========================
+
+Release 1.2 is made on release 1.1's final database, so the first step was
+that database on this new machine. ``make signoff THREADS=10`` from a clean
+clone of b421bff (release 1.1's record commit, whose flow is 59fb620's) ran
+without a stop and gave the sixth release 1.1 run's figures to the digit:
+
+.. code-block:: text
+
+   hold2  slow setup WNS     3.7 ps  TNS       0.0 ps  hold WNS    22.8 ps  TNS       0.0 ps
+          fast setup WNS   234.9 ps  TNS       0.0 ps  hold WNS    11.6 ps  TNS       0.0 ps
+   OPEN  drc          3 of 4 items passed, 1008 s
+           fail rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (17.78, 139.07) in smg_tile, ...
+   SIGNOFF OPEN smg_tile (not signed off): 28 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The record check now passes against ``runs/signoff.csv`` (power 109.83 mW,
+IR drop 2.54%, 86,984 placed cells), every own check passed and failed on
+its planted fault, and the DRC ``tool:`` row, tried again with sign-off
+1.6d, showed the same 28 markers at the top west SRAM's pin edge. The
+finish stage, run again in the project's checkout after its input was made
+a parameter (``FINISH_INPUT``), wrote the same DEF and timing.
+
+The ECO
+-------
+
+``flow/sat_cones.tcl`` compares the patched RTL's netlist with the
+release's:
+
+.. code-block:: text
+
+   registers in the patched netlist: 11344, in the release: 11313
+   new registers: 31
+   changed registers: 8   (u_stream_out.m_upd_tdata[79:72])
+   cells in their fan-in cones: 4037, of which the release has 878 and 3159 are copied
+   nets at the cones' boundary: 901
+
+A trial of the patch stage on the rebuild's placed database (four threads)
+placed all 3,190 new cells, 1,026 of them inside their units' fences,
+stitched the 31 registers into their chains and removed 104 gates, the old
+read select of bits 79:72 of the update FIFO. A second trial on the routed
+database showed the one problem of the copies. The path into
+``u_lane.residual_clipped_reg`` read -243.9 ps at SS on placement
+estimates, through 28 gates of the copied residual adder, all at the
+minimum size that synthesis gives them:
+
+.. code-block:: text
+
+   u_lane.g_operator_product[0].u_product.product[23]_reg/QN   318.1
+   u_lane.eco_645/Y (NAND2x1_ASAP7_75t_L)                       616.5   134.7 ps on a loaded net
+   ...
+   u_lane.residual_clipped_reg/D                               1395.9
+   -243.9 slack (VIOLATED)
+
+The release's own residual path, through the same sum, had been sized and
+buffered by the release's repairs. The patch stage now runs
+``repair_timing -setup`` with every cell of the release, and every net
+that holds no new cell, marked dont-touch, so that only new cells are sized
+and only new nets buffered. On the trial that took the path to -21.1 ps on
+placement estimates, where the release's unchanged paths read -28 to -31 ps
+on the same estimates and meet timing after extraction. The second-worst
+new endpoint had +47.8 ps.
+
+Run on the release database
+---------------------------
+
+``make sat-finish THREADS=8`` in the project's checkout, with the rebuild's
+stages copied in, ran the ECO on release 1.1's final database. The patch
+stage gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0040] Inserted 93 buffers.
+   [INFO RSZ-0051] Resized 460 instances: 51 up, 0 up match, 0 down, 409 VT
+   ECO patch: 3283 cells added (31 registers), 104 removed, 4125 nets to route
+   slow setup WNS   -28.4 ps   (placement estimates, whole block)
+   new logic: residual_clipped -18.7 ps, next +47.8 ps
+
+Every resized instance is a new cell. The routing, repair and sign-off of
+this run are described below as far as they went.

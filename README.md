@@ -19,6 +19,15 @@ SRAM pin connections cross; the partial-sum SRAMs stand at the south-east,
 behind the coarse residual pins, and the update store along its pins north
 of them. The M8 and M9 straps over the whole block are its power pins.
 
+**Release 1.2 is not made yet.** It adds a count of clipped points to the
+status beat (bits 79:72) as a functional ECO on release 1.1's final
+database: the RTL, model and bench changes are patches in `eco/`, and the
+stages `sat-patch`, `sat-route` and `sat-repair` copy the new logic into
+that database without moving any of its cells. Its function checks pass in
+CI (bench, 100% coverage, 29 of 30 and 20 of 20 mutants). Its layout and
+sign-off have not yet completed in one `make signoff` run (run record
+"Release 1.2, first ECO run"), so release 1.1 below is still the hand-off.
+
 **Release 1.1 is made, and it is not signed off.** `make signoff` at ten
 threads from a clean checkout of 59fb620 ran uninterrupted to GDS, views and
 own checks in 1 h 36 min. Its sign-off gave:
@@ -37,6 +46,12 @@ signoff/smg_tile.toml --release` on the same build fails on that row alone
 | Row | Figure at sign-off (sixth release 1.1 run) | Cause |
 |---|---|---|
 | DRC, M4.S.2 (`tool:`) | 28 markers inside the top west SRAM's outline | `signoff` counts the kit SRAM abstract's pins, which our GDS draws from the abstract, as M4 metal, and the abstract puts each signal pin 24 nm from a supply stripe; no marker is on a routed wire, and `make m4-spacing` runs the rule over the whole die on our own layers and passes |
+
+A rebuild of release 1.1 from a clean clone of its record commit (b421bff)
+on a new machine, `make signoff THREADS=10`, gave the same figures to the
+digit and the same verdict, now with 28 passed since the record check
+passes too, and the DRC `tool:` row tried again with sign-off 1.6d gave
+the same 28 markers.
 
 The fifth release 1.1 run's setup and slew misses, both on one bank 0
 select net that the hold stage's routing had made worse, closed in this
@@ -98,7 +113,7 @@ and the bench runs of the frozen RTL:
 | equivalence of the final netlist with synthesis and with the RTL | clock insertion of about 385 ps at SS (sign-off's mean), against about 300 ps aimed at |
 | setup, hold, slew, capacitance, clock slew and port skew at every corner (`signoff` slack, electrical, clocks) | the ECO's rebuffering stops on one lane driver (RSZ-0075), and it runs one round |
 | static IR drop, 2.54% on each rail (`signoff` ir), and routing with no marker (`signoff` routing) | capture mode of the scan chains is not simulated; throughput of short bricks (design review, row 17) and under sustained feeder gaps (row 13) |
-| structure, crossings, constraints, exceptions, corners, parasitics, placement, macros, power grid, LVS, power | the new floorplan and power grid have had no review outside their making |
+| structure, crossings, constraints, exceptions, corners, parasitics, placement, macros, power grid, LVS, power | from the review of release 1.1's floorplan (design review, rows 18 to 21): the west pins facing the SRAM column and an unregistered `s_plane_tvalid` into the status logic, both left for a release that changes pins or RTL; port skew margin 4.4 ps |
 | no clock net and no ring wire routed over twice its pins' spanning tree, at global route and after each detailed routing | |
 | four-state reset check, scan shift through all 16 chains, M4 spacing over the whole GDS, targets and floorplan checks on the final database, and the views' read-back, each also failing on its planted fault | |
 
@@ -113,7 +128,7 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command: model tests, the four-state reset check, `signoff` on the sources (lock, design, bench, coverage, mutants), the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make -j3 ci` | the test command: model tests, the four-state reset check, `signoff` on the sources (lock, design, bench, coverage, mutants), the same three on release 1.2's patched sources, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement with repair, into `build/smg_tile/` |
 | `make cts` | the clock tree, leaf buffers, the scan chains stitched again, hold and setup repair |
 | `make route` | global routing, the clock and ring wire reports, repair on its parasitics, fill and detailed routing; `ROUTE_STOP_AT_GLOBAL=1` stops a trial at global route and judges it there |
@@ -123,7 +138,10 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make finish` | stubs on unloaded macro pins in place of their routing obstructions, the final database, netlists, DEF, SPEF, GDS and the picture |
 | `make m4-spacing` | M4 horizontal spacing over the whole final GDS, in place of `signoff`'s M4.S.2 (`make m4-spacing-fault` plants two wires 24 nm apart, where it must fail) |
 | `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole `signoff` run in both modes beside the views and our own checks; 1 h 36 min on ten threads in the sixth release 1.1 run, outside CI |
+| `make eco-sources` | release 1.2's sources: a copy of `rtl/`, `tb/`, `model/` and the test benches under `build/smg_tile_sat/src/` with the patches of `eco/` applied |
+| `make sat-finish` | release 1.2's ECO on release 1.1's final database: synthesis of the patched RTL, the changed registers' cones copied in and placed (`sat-patch`), incremental routing (`sat-route`), repair of the new logic alone (`sat-repair`) and the finish stage, into `build/smg_tile_sat/` |
+| `make sat-views`, `make sat-checks` | the views of release 1.2 and our own checks on its database and patched RTL |
+| `make signoff` | every stage from a clean checkout to GDS for release 1.1 and then release 1.2's ECO, the whole `signoff` run of both configurations in both modes beside the views and our own checks; 1 h 36 min on ten threads for release 1.1 alone in the sixth release 1.1 run, outside CI |
 
 Each stage keeps a checkpoint and runs again only when the content of its
 inputs changes. The default is eight threads (`THREADS=8`). Release 1.0
@@ -140,6 +158,7 @@ ten threads on another machine.
 |---|---|---|---|
 | 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
 | 1.1 | 59fb620 (record tagged) | `v1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (sixth release 1.1 run) |
+| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; no complete `make signoff` run yet |
 
 ## Layout of the repository
 
@@ -153,6 +172,7 @@ ten threads on another machine.
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage |
 | `scripts/` | our own checks: four-state reset check, floorplan check, targets check, scan shift simulation, M4 spacing over the GDS; the figures that judge a trial at global route |
 | `tests/` | test inputs and planted faults of our own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | release 1.2's changes to the RTL, model and bench as patches, and the design file of the patched sources |
+| `signoff/` | sign-off configurations of releases 1.1 and 1.2, locked limits and open items |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | run table and run records |
