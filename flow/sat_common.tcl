@@ -94,3 +94,28 @@ proc electrical_violators {path} {
   close $file
   return [lsort -unique $pins]
 }
+
+# A further try at a detailed routing that stopped on DRT-1231. The release
+# stages move the instance that the router names, but a cell of the release
+# must stay where it is here, so the nets on its pins lose their wires and
+# are routed again instead. In the first ECO run the router named a release
+# register whose nets the ECO had not touched (u_lane.update_x[2]_reg/SI),
+# and the release's retry moved it by one site.
+proc reroute_instances {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "routing retry: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "routing retry: [$net getName] on $name routed again"
+      }
+    }
+  }
+  global_route -end_incremental
+}

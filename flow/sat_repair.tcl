@@ -39,11 +39,11 @@ proc route_and_report {} {
   wire_report $out/clock_wires.txt detailed_route clock
 }
 
-# A further try after DRT-1231 (flow/retry.tcl)
+# A further try after DRT-1231 (flow/retry.tcl, flow/sat_common.tcl)
 if {[info exists ::env(ROUTE_RETRY_DB)]} {
   read_db $::env(ROUTE_RETRY_DB)
   load_corners
-  nudge_instances $::env(ROUTE_RETRY_NUDGE)
+  reroute_instances $::env(ROUTE_RETRY_NUDGE)
   route_and_report
   exit
 }

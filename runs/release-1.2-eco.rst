@@ -78,3 +78,20 @@ stage gave:
 
 Every resized instance is a new cell. The routing, repair and sign-off of
 this run are described below as far as they went.
+
+The route stage's detailed routing stopped in its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lane.update_x\[2\]_reg/SI does not have access point
+   routing retry: u_lane.update_x\[2\]_reg moved from 116262 to 116208
+
+The named register is a cell of release 1.1 whose nets the ECO had not
+touched, as in the release's own ECO stages. The release's retry moves the
+named instance by one site, which for release 1.2 is a moved cell of the
+release, a failure of the ECO that the frozen placement check counts. The
+run went on with that retry, since it was already under way. For the next
+run the ECO's route and repair stages take their further tries without a
+move: the nets on the named instance's pins lose their wires and are routed
+again (``reroute_instances`` in ``flow/sat_common.tcl``), which the
+tool traps of ``signoff help closing`` also report to have worked.
