@@ -480,10 +480,27 @@ of 20 ps of setup margin are sized up, and an endpoint of new logic short
 of 5 ps of hold margin at any corner gets a delay cell.
 
 **Bounds.** The ECO's own sign-off holds the release's ports, pins, pin
-order, outline, placement and clock tree. Its goals on the figures of that
-comparison follow from the patch: no cell of the release moves or changes
-size, the cells added are the 3,190 of the patch plus the repair stage's
-buffers and delay cells (at most one delay cell for each of the 39 new and
-changed registers' endpoints and one buffer for each net of the release
-that the patch loads, a few hundred in all), and the nets rerouted are those
-that the patch and the repair touch.
+order, outline, placement and clock tree, with the new cells, the new
+clock sinks, the fill around them and the 104 swept gates listed as
+exceptions. Its goals on the figures of that comparison follow from the
+patch:
+
+===============  =====  ==========================================================
+Figure           Bound  Derivation
+===============  =====  ==========================================================
+cells_moved      0      no cell of the release moves
+cells_resized    0      no cell of the release changes size
+cells_removed    104    the old read select of bits 79:72, which the new cones replace
+cells_added      3,600  3,190 cells of the patch (3,159 copied gates and 31 registers),
+                        up to 10% more for the setup repair of the copies (319), one
+                        delay cell for each of the 39 new and changed registers' data
+                        pins, and about 50 buffers for release nets that the patch
+                        loads past their limits
+nets_rerouted    5,000  the 4,125 nets that the patch creates or connects to, the
+                        repair's new nets, and some margin for nets that the router
+                        moves to make room
+===============  =====  ==========================================================
+
+In the first ECO run the patch stage added 3,283 cells, 93 of them repair
+buffers (run record "Release 1.2, first ECO run"). The other figures have
+not yet been read from a sign-off run.

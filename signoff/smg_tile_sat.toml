@@ -71,6 +71,18 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+[[goal]]
+figure = "cells_added"
+max = 3600
+
+[[goal]]
+figure = "cells_removed"
+max = 104
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000
+
 [[fault]]
 name = "sat_model_ties_up"
 patch = "tests/faults/sat_model_ties_up.patch"
