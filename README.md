@@ -23,10 +23,13 @@ of them. The M8 and M9 straps over the whole block are its power pins.
 status beat (bits 79:72) as a functional ECO on release 1.1's final
 database: the RTL, model and bench changes are patches in `eco/`, and the
 stages `sat-patch`, `sat-route` and `sat-repair` copy the new logic into
-that database without moving any of its cells. Its function checks pass in
-CI (bench, 100% coverage, 29 of 30 and 20 of 20 mutants). Its layout and
-sign-off have not yet completed in one `make signoff` run (run record
-"Release 1.2, first ECO run"), so release 1.1 below is still the hand-off.
+that database, and the release's cells must not move. Its function checks
+pass in CI (bench, 100% coverage, 29 of 30 and 20 of 20 mutants). Its layout
+and sign-off have not yet completed in one `make signoff` run: in the first
+ECO run the new logic met setup on placement estimates only after a repair
+of the new cells, and a routing retry of the release's kind moved one
+release register by a site, which the ECO stages no longer do (run record
+"Release 1.2, first ECO run"). Release 1.1 below is still the hand-off.
 
 **Release 1.1 is made, and it is not signed off.** `make signoff` at ten
 threads from a clean checkout of 59fb620 ran uninterrupted to GDS, views and
