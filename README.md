@@ -26,8 +26,10 @@ stages `sat-patch`, `sat-route` and `sat-repair` copy the new logic into
 that database, and the release's cells must not move. Its function checks
 pass in CI (bench, 100% coverage, 29 of 30 and 20 of 20 mutants). Its layout
 and sign-off have not yet completed in one `make signoff` run: in the first
-ECO run the new logic met setup on placement estimates only after a repair
-of the new cells, and a routing retry of the release's kind moved one
+ECO run the new logic's worst path, into `residual_clipped`, read -244 ps
+at SS on placement estimates in a trial and -19 ps after a setup repair of
+the new cells alone (the release's own paths read -28 ps on the same
+estimates and meet after extraction), and a routing retry of the release's kind moved one
 release register by a site, which the ECO stages no longer do (run record
 "Release 1.2, first ECO run"). Release 1.1 below is still the hand-off.
 
