@@ -97,17 +97,33 @@ proc electrical_violators {path} {
 
 # A further try at a detailed routing that stopped on DRT-1231. The release
 # stages move the instance that the router names, but a cell of the release
-# must stay where it is here, so the nets on its pins lose their wires and
-# are routed again instead. In the first ECO run the router named a release
-# register whose nets the ECO had not touched (u_lane.update_x[2]_reg/SI),
-# and the release's retry moved it by one site.
+# must stay where it is here. So decap cells that abut it give way to plain
+# fill, which carries only the rails, and the nets on its pins lose their
+# wires and are routed again. In the first ECO run the router named release
+# registers whose nets the ECO had not touched (u_lane.update_x[2]_reg/SI,
+# then u_lane.g_operator_product[2].u_product.product[5]_reg/SI, beside a
+# DECAPx2 of the ECO's new fill), and the release's retry moved the first
+# by one site.
 proc reroute_instances {names} {
   set block [ord::get_db_block]
   global_route -start_incremental
+  set cleared 0
   foreach name [lsort -unique $names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "routing retry: no instance $name"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] != [$box yMin] || ![string match DECAP* [[$other getMaster] getName]]} {
+        continue
+      }
+      if {[$other_box xMax] == [$box xMin] || [$other_box xMin] == [$box xMax]} {
+        puts "routing retry: [$other getName] beside $name taken out"
+        odb::dbInst_destroy $other
+        incr cleared
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -118,4 +134,9 @@ proc reroute_instances {names} {
     }
   }
   global_route -end_incremental
+  if {$cleared} {
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+    global_connect
+  }
 }
