@@ -95,3 +95,17 @@ run the ECO's route and repair stages take their further tries without a
 move: the nets on the named instance's pins lose their wires and are routed
 again (``reroute_instances`` in ``flow/sat_common.tcl``), which the
 tool traps of ``signoff help closing`` also report to have worked.
+
+The second try, with the register moved, stopped in the same way on
+another release register that the ECO had not touched:
+
+.. code-block:: text
+
+   DRT-1231 at u_lane.g_operator_product\[2\].u_product.product\[5\]_reg/SI
+
+Its west neighbour is a DECAPx2 that the ECO's fill had placed. The third
+try, which already ran with the new retry (nets on both named registers
+routed again, no cell moved, from the database before the first try), is
+described below as far as it went. The retry now also gives way to plain
+fill where a decap cell abuts the named instance, since only the fill
+around the release's cells changed.
