@@ -109,3 +109,34 @@ routed again, no cell moved, from the database before the first try), is
 described below as far as it went. The retry now also gives way to plain
 fill where a decap cell abuts the named instance, since only the fill
 around the release's cells changed.
+
+The third try found access points on both named pins and routed through
+its first pass, then stopped on a third release register that the ECO had
+not touched:
+
+.. code-block:: text
+
+   try 3 stopped: DRT-1231 at u_plane_buffers.read_data\[160\]_reg/SE
+
+So each try of a full detailed routing on the patched database finds one
+more release register, on its SI or SE pin, without an access point, as the
+release's own ECO stages met once or twice a run. The fourth and last try,
+with the decap rule, was still running when this record was written, and
+the repair stage, the finish and the ECO's sign-off did not run. Each try
+takes about 25 minutes on eight threads with the flow's other runs beside
+it.
+
+What failed or went unchecked in this run:
+
+* no routed ECO database, so no timing, slew or hold figure after
+  routing, no frozen comparison and no sign-off of release 1.2;
+* the frozen goals' bounds (cells added, removed, nets rerouted) are
+  derived but not yet measured;
+* the views, scan shift, reset check on the patched netlist's layout, M4
+  spacing, targets and floorplan checks of release 1.2 did not run.
+
+For the next run two changes are open: routing the ECO's nets with the
+release's wires held, or the retry that the tool traps report for this
+case (all wires destroyed and the guides kept, about 20 minutes with slack
+within 7 ps), in place of repeated full routings that each stop on a new
+pin.
