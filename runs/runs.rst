@@ -397,6 +397,15 @@ bench's figures are in the second table.
      -
      - 3,190 cells added, then 83 repair buffers
      - Release 1.2, first ECO run
+   * - first release 1.2 ECO run on release 1.1's final database (eight threads)
+     - ECO patch with setup repair of new cells; detailed route stopped on DRT-1231 at three tries (a new release register each time), fourth try unfinished
+     - -28.4 (placement estimate, whole block), -18.7 on residual_clipped
+     -
+     -
+     -
+     -
+     - 3,283 cells added (93 repair buffers), 104 removed
+     - Release 1.2, first ECO run
 
 .. list-table::
    :header-rows: 1
