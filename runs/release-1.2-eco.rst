@@ -120,15 +120,28 @@ not touched:
 
 So each try of a full detailed routing on the patched database finds one
 more release register, on its SI or SE pin, without an access point, as the
-release's own ECO stages met once or twice a run. The fourth and last try,
-with the decap rule, was still running when this record was written, and
-the repair stage, the finish and the ECO's sign-off did not run. Each try
-takes about 25 minutes on eight threads with the flow's other runs beside
-it.
+release's own ECO stages met once or twice a run. Each try takes about 25
+minutes on eight threads with the flow's other runs beside it. The repair
+stage, the finish and the ECO's sign-off did not run.
+
+The fourth try, with the decap rule, routed the whole block:
+
+.. code-block:: text
+
+   routing retry: FILLER_118_871 beside u_lane.g_operator_product\[2\].u_product.product\[5\]_reg taken out
+   routed at try 4, with u_lane.update_x\[2\]_reg, u_lane.g_operator_product\[2\].u_product.product\[5\]_reg,
+     u_plane_buffers.read_data\[160\]_reg moved; see .../sat_route/route_try4.log
+
+("moved" is the wording of the release's retry; on this try none of the
+three was moved, their nets were routed again and one abutting DECAPx2 gave
+way to fill.) The stage's own session then stopped with an error that came
+from its script having been edited while it ran, and make deleted the
+routed database, so this run left no routed ECO database. The stage's
+retry, as committed, is the one that routed at the fourth try.
 
 What failed or went unchecked in this run:
 
-* no routed ECO database, so no timing, slew or hold figure after
+* no routed ECO database kept, so no timing, slew or hold figure after
   routing, no frozen comparison and no sign-off of release 1.2;
 * the frozen goals' bounds (cells added, removed, nets rerouted) are
   derived but not yet measured;
