@@ -201,7 +201,12 @@ SAT_RTL := $(addprefix $(SAT_SRC)/,$(RTL))
 $(SAT_RTL): $(SAT_SRC)/ready ;
 $(BUILD)/cts/scan_chains.txt: $(BUILD)/cts/smg_tile.odb ;
 
-SAT_ENV = BUILD_DIR=$(abspath $(SAT_BUILD))
+# The ECO stages run at eight threads whatever THREADS the release takes,
+# since detailed routing repeats exactly only at one thread count, and the
+# routing retries named in flow/sat_route.tcl were found at eight
+SAT_THREADS := 8
+SAT_ENV = BUILD_DIR=$(abspath $(SAT_BUILD)) THREADS=$(SAT_THREADS)
+SAT_OPENROAD := openroad -no_init -no_splash -threads $(SAT_THREADS) -exit
 
 sat-synth: $(SAT_BUILD)/synth/smg_tile.v
 sat-patch: $(SAT_BUILD)/sat_patch/smg_tile.odb
@@ -222,31 +227,31 @@ $(SAT_BUILD)/sat_patch/key: flow/sat_cones.tcl flow/sat_patch.tcl flow/sat_commo
 	$(key)
 $(SAT_BUILD)/sat_patch/smg_tile.odb: $(SAT_BUILD)/sat_patch/key
 	$(SAT_ENV) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
-	  $(OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log
+	  $(SAT_OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log
 	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_CHAINS=$(abspath $(BUILD)/cts/scan_chains.txt) \
-	  $(OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log
+	  $(SAT_OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log
 
 $(SAT_BUILD)/sat_route/key: flow/sat_route.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_patch/smg_tile.odb FORCE
 	$(key)
 $(SAT_BUILD)/sat_route/smg_tile.odb: $(SAT_BUILD)/sat_route/key
-	$(SAT_ENV) $(OPENROAD) flow/sat_route.tcl > $(@D)/route.log
+	$(SAT_ENV) $(SAT_OPENROAD) flow/sat_route.tcl > $(@D)/route.log
 
 $(SAT_BUILD)/sat_repair/key: flow/sat_repair.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
 	$(key)
 $(SAT_BUILD)/sat_repair/smg_tile.odb: $(SAT_BUILD)/sat_repair/key
-	$(SAT_ENV) $(OPENROAD) flow/sat_repair.tcl > $(@D)/repair.log
+	$(SAT_ENV) $(SAT_OPENROAD) flow/sat_repair.tcl > $(@D)/repair.log
 
 $(SAT_BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_repair/smg_tile.odb FORCE
 	$(key)
 $(SAT_BUILD)/finish/smg_tile.odb: $(SAT_BUILD)/finish/key
-	$(SAT_ENV) FINISH_INPUT=sat_repair $(OPENROAD) flow/finish.tcl > $(@D)/finish.log
+	$(SAT_ENV) FINISH_INPUT=sat_repair $(SAT_OPENROAD) flow/finish.tcl > $(@D)/finish.log
 $(SAT_BUILD)/finish/smg_tile.gds: $(SAT_BUILD)/finish/smg_tile.odb
 
 $(SAT_BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/finish/smg_tile.odb $(SAT_BUILD)/finish/smg_tile.gds FORCE
 	$(key)
 $(SAT_BUILD)/views/readback.txt: $(SAT_BUILD)/views/key
-	$(SAT_ENV) $(OPENROAD) flow/views.tcl > $(@D)/views.log
-	$(SAT_ENV) $(OPENROAD) flow/views_check.tcl > $(@D)/check.log
+	$(SAT_ENV) $(SAT_OPENROAD) flow/views.tcl > $(@D)/views.log
+	$(SAT_ENV) $(SAT_OPENROAD) flow/views_check.tcl > $(@D)/check.log
 
 # The test command of every landing
 SIGNOFF_CONFIG := signoff/smg_tile.toml

@@ -64,7 +64,8 @@ set db [ord::get_db]
 set new {}
 set file [open $build/sat_patch/added.txt]
 while {[gets $file line] >= 0} {
-  dict set new [lindex $line 0] 1
+  regexp {^(\S+)} $line -> name
+  dict set new [string map {\\ {}} $name] 1
 }
 close $file
 set instances {}
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
   dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
 proc is_new {inst} {
-  dict exists $::new [$inst getName]
+  dict exists $::new [string map {\\ {}} [$inst getName]]
 }
 global_route -start_incremental
 set touched {}
