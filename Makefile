@@ -33,11 +33,12 @@ views: $(BUILD)/views/readback.txt
 
 # A stage runs again when the content of its inputs changes. Its key holds
 # one hash over the files listed, the previous checkpoint among them, and is
-# rewritten only when that hash differs.
+# rewritten only when that hash differs. The scratch file has the shell's
+# number, since the sign-off target runs two makes side by side.
 define key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/synth/key: flow/synth.tcl $(SETTINGS) $(RTL) FORCE
@@ -301,12 +302,13 @@ SAT_CONFIG := signoff/smg_tile_sat.toml
 
 signoff: $(BUILD)/finish/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & run=$$!; \
+	mkdir -p $(SAT_BUILD); \
+	$(MAKE) sat-finish > $(SAT_BUILD)/stages.log 2>&1 & stages=$$!; \
 	status=0; \
 	$(MAKE) views views-fault || status=1; \
 	$(MAKE) xcheck scan-sim scan-sim-fault m4-spacing m4-spacing-fault || status=1; \
 	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb || status=1; \
-	$(MAKE) sat-finish || status=1; \
-	mkdir -p $(SAT_BUILD); \
+	wait $$stages || { status=1; echo "ECO stages failed: see $(SAT_BUILD)/stages.log"; }; \
 	signoff run $(SAT_CONFIG) $(SAT_SIGNOFF_FLAGS) --out $(SAT_BUILD)/signoff > $(SAT_BUILD)/signoff.log 2>&1 & sat_run=$$!; \
 	$(MAKE) sat-views sat-checks || status=1; \
 	wait $$run; \

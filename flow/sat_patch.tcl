@@ -178,7 +178,17 @@ proc sweep {net} {
   odb::dbInst_destroy $driver
   dict unset touched $net
   odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] {
+  # By name, since the handles sort by address and the order of removal
+  # decides the numbers that new objects take
+  set names {}
+  foreach input $inputs {
+    lappend names [$input getName]
+  }
+  foreach name [lsort -unique $names] {
+    set input [[ord::get_db_block] findNet $name]
+    if {$input eq "NULL"} {
+      continue
+    }
     dict set touched $input 1
     sweep $input
   }
