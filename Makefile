@@ -204,7 +204,7 @@ $(BUILD)/cts/scan_chains.txt: $(BUILD)/cts/smg_tile.odb ;
 
 # The ECO stages run at eight threads whatever THREADS the release takes,
 # since detailed routing repeats exactly only at one thread count, and the
-# routing retries named in flow/sat_route.tcl were found at eight
+# first ECO run found its routing retries at eight
 SAT_THREADS := 8
 SAT_ENV = BUILD_DIR=$(abspath $(SAT_BUILD)) THREADS=$(SAT_THREADS)
 SAT_OPENROAD := openroad -no_init -no_splash -threads $(SAT_THREADS) -exit
@@ -221,13 +221,19 @@ $(SAT_BUILD)/synth/key: flow/synth.tcl $(SETTINGS) $(SAT_RTL) FORCE
 $(SAT_BUILD)/synth/smg_tile.v: $(SAT_BUILD)/synth/key
 	$(SAT_ENV) RTL_FILES="$(abspath $(SAT_RTL))" $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log
 
+# Cell functions for the functional match of nets, from the slow corner's
+# Liberty of both threshold voltages that synthesis maps to
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MATCH_LIBERTY = $(wildcard $(foreach vt,L SL,$(foreach kind,AO INVBUF OA SIMPLE,$(LIBERTY_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_2*.lib.gz) $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib))
+
 # The patch starts from release 1.1's final database, its synthesized
 # netlist and its scan chains
-$(SAT_BUILD)/sat_patch/key: flow/sat_cones.tcl flow/sat_patch.tcl flow/sat_common.tcl flow/scan.tcl flow/stubs.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
+$(SAT_BUILD)/sat_patch/key: flow/sat_match.py flow/sat_cones.tcl flow/sat_patch.tcl flow/sat_common.tcl flow/scan.tcl flow/stubs.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
     $(SAT_BUILD)/synth/smg_tile.v $(BUILD)/synth/smg_tile.v $(BUILD)/finish/smg_tile.odb $(BUILD)/cts/scan_chains.txt FORCE
 	$(key)
 $(SAT_BUILD)/sat_patch/smg_tile.odb: $(SAT_BUILD)/sat_patch/key
-	$(SAT_ENV) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
+	python3 flow/sat_match.py $(BUILD)/synth/smg_tile.v $(SAT_BUILD)/synth/smg_tile.v $(@D)/match.txt $(MATCH_LIBERTY) > $(@D)/match.log
+	$(SAT_ENV) SAT_MATCH=$(abspath $(@D)/match.txt) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
 	  $(SAT_OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log
 	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_CHAINS=$(abspath $(BUILD)/cts/scan_chains.txt) \
 	  $(SAT_OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log

@@ -452,6 +452,13 @@ names of gates and nets do not, so the patch is found by registers:
   changed registers those that a new register reaches through logic;
 * the fan-in cone of each of them is traced in the patched netlist down to
   registers, ports and macros;
+* a net of the cone that carries the same values as a net of the release
+  ends the cone there, and the release's net is used instead. Both
+  netlists are simulated on the same 2,048 random values of every register,
+  port and macro output, and two nets match when they agree on all of them
+  and each value occurs at least 32 times. The match rests on simulation,
+  and the sign-off equivalence check of the final netlist against the
+  patched RTL proves it;
 * a gate of the cone whose master and input nets match a gate of the
   release's netlist is not copied, and its output in the release's database
   is used instead;
@@ -472,8 +479,10 @@ that holds every cell of its unit. A new register is a scan flip-flop
 clocked from the nearest leaf buffer below its clock gate, and it enters
 its scan chain just ahead of the nearest flip-flop on the same leaf, whose
 scan enable it shares, so the chains' ports stay as they are. The changed
-nets are routed incrementally, with the retry on DRT-1231 of the release's
-stages. A repair stage then works on the new cells alone: a new driver of a
+nets are routed incrementally. Where the router finds a pin without an
+access point (DRT-1231), the nets on that instance's pins lose their wires
+and are routed again, and decap cells that abut it give way to plain fill,
+so no cell of the release moves. A repair stage then works on the new cells alone: a new driver of a
 net over the slew or capacitance limit is sized up, a net of the release
 over the limit hands its new loads to a buffer, new drivers on paths short
 of 20 ps of setup margin are sized up, and an endpoint of new logic short

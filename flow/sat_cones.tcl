@@ -120,8 +120,22 @@ while {[llength $front]} {
   }
 }
 
-# Fan-in cones of both kinds, down to registers, ports, ties and macros
+# Nets of the patched netlist that carry the values of a release net
+# (flow/sat_match.py). A cone ends there, on the release's net.
+set functional {}
+set file [open $::env(SAT_MATCH)]
+while {[gets $file line] >= 0} {
+  if {![string match #* $line]} {
+    lassign $line net kind name pin
+    dict set functional $net [list $kind $name $pin]
+  }
+}
+close $file
+
+# Fan-in cones of both kinds, down to registers, ports, ties, macros and
+# nets that the release already has
 set cells {}
+set matched 0
 set boundary {}
 set seen {}
 set front {}
@@ -157,6 +171,11 @@ while {[llength $front]} {
       error "ECO cones: gated clock $name in a data cone"
     }
     logic {
+      if {[dict exists $functional [plain $name]]} {
+        dict set boundary $name [dict get $functional [plain $name]]
+        incr matched
+        continue
+      }
       set pins {}
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [$iterm isSpecial] || [[$iterm getNet] getSigType] in {POWER GROUND}} {
@@ -310,6 +329,6 @@ foreach inst [dict keys $changed] {
   puts $summary "  [$inst getName]"
 }
 puts $summary "cells in their fan-in cones: [expr {[llength $cells] + $reused}], of which the release has $reused and [llength $cells] are copied"
-puts $summary "nets at the cones' boundary: [dict size $boundary]"
+puts $summary "nets at the cones' boundary: [dict size $boundary], of which $matched carry the values of a release net"
 close $summary
 puts [exec cat $out/cones.txt]

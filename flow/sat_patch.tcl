@@ -53,7 +53,11 @@ proc release_net {source} {
       return [$port getNet]
     }
     register {
+      global instances
       set inst [$block findInst $name]
+      if {$inst eq "NULL" && [dict exists $instances [plain $name]]} {
+        set inst [dict get $instances [plain $name]]
+      }
       if {$inst eq "NULL"} {
         error "ECO patch: no register $name"
       }
@@ -433,9 +437,9 @@ check_placement -verbose
 # Setup repair of the new logic on placement estimates. The copies of the
 # adders come from synthesis at minimum size, and the copy behind
 # residual_clipped read -244 ps at SS before this step on the trial on
-# the routed database. Every cell of the release and every net without a
-# new cell is dont-touch, so only new cells are sized and only new nets
-# buffered.
+# the routed database. Every cell of the release and every net with a pin
+# of the release is dont-touch, so only new cells are sized and only nets
+# between new cells buffered.
 foreach inst [$block getInsts] {
   if {[dict exists $start $inst]} {
     $inst setDoNotTouch 1
@@ -447,10 +451,10 @@ foreach inst $new_cells {
 }
 set held_nets {}
 foreach net [$block getNets] {
-  set own 0
+  set own [llength [$net getITerms]]
   foreach iterm [$net getITerms] {
-    if {[dict exists $new_names [$iterm getInst]]} {
-      set own 1
+    if {![dict exists $new_names [$iterm getInst]]} {
+      set own 0
       break
     }
   }

@@ -21,27 +21,17 @@ proc route_and_report {} {
   wire_report $out/clock_wires.txt detailed_route clock
 }
 
-# Release registers whose pins lost their access points (DRT-1231) in the
-# routing tries of the first ECO run, at eight threads. Their nets are routed
-# again from the start, which saves three tries of about 27 minutes each.
-# A patch that differs can meet others, and the retry below takes those.
-set access_misses [list \
-  {u_lane.update_x\[2\]_reg} \
-  {u_lane.g_operator_product\[2\].u_product.product\[5\]_reg} \
-  {u_plane_buffers.read_data\[160\]_reg}]
-
 # A further try after DRT-1231 (flow/retry.tcl, flow/sat_common.tcl)
 if {[info exists ::env(ROUTE_RETRY_DB)]} {
   read_db $::env(ROUTE_RETRY_DB)
   load_corners
-  reroute_instances [concat $access_misses $::env(ROUTE_RETRY_NUDGE)]
+  reroute_instances $::env(ROUTE_RETRY_NUDGE)
   route_and_report
   exit
 }
 
 read_db $build/sat_patch/$design.odb
 load_corners
-reroute_instances $access_misses
 if {[catch {route_and_report} message]} {
   puts "detailed routing stopped: $message"
   route_tries $script $build/sat_patch/$design.odb $message $out

@@ -150,7 +150,9 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 Each stage keeps a checkpoint and runs again only when the content of its
 inputs changes. The default is eight threads (`THREADS=8`). Release 1.0
-was run at twelve threads and release 1.1 at ten. Through the clock tree
+was run at twelve threads and release 1.1 at ten. The ECO stages of
+release 1.2 always run at eight, whatever `THREADS` says, so that their
+routing repeats. Through the clock tree
 the result was the same at four, eight and twelve threads; the router gave
 the same result again at the same thread count, and the ECO's second
 routing try gave the same timing at eight and twelve. The sixth release
