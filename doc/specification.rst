@@ -466,12 +466,14 @@ names of gates and nets do not, so the patch is found by registers:
   take their new cones, and gates of the release left without loads are
   removed.
 
-With the frozen RTL the cones hold 4,037 gates, 878 of which the release
-already has, so 3,159 are copied. The rounded products' flags need copies of
-the second-stage adders, because synthesis builds the adder and the range
-test as one structure, and most of the copies are there. The sweep removes
-the old read select of bits 79:72 of the update FIFO (104 gates in the trial
-on the placed database).
+With the frozen RTL the cones hold 4,037 gates when traced to registers
+alone. With the functional match they end on 269 release nets (among them
+the sums and range tests of the residual, the products and the update), so
+338 gates are copied, and the count with its status copy and the read
+select of bits 79:72 are most of them. Without the match the copies held
+the second-stage adders of every product again, 3,159 gates (run record
+"Release 1.2, first ECO run"). The sweep removes the part of the old read
+select of bits 79:72 that the new cones no longer read (80 gates).
 
 New cells are placed at the centre of the pins that they connect to and
 legalized with every cell of the release locked. A new cell joins the fence
@@ -499,15 +501,16 @@ Figure           Bound  Derivation
 ===============  =====  ==========================================================
 cells_moved      0      no cell of the release moves
 cells_resized    0      no cell of the release changes size
-cells_removed    104    the old read select of bits 79:72, which the new cones replace
-cells_added      3,600  3,190 cells of the patch (3,159 copied gates and 31 registers),
-                        up to 10% more for the setup repair of the copies (319), one
-                        delay cell for each of the 39 new and changed registers' data
-                        pins, and about 50 buffers for release nets that the patch
-                        loads past their limits
-nets_rerouted    5,000  the 4,125 nets that the patch creates or connects to, the
+cells_removed    80     the part of the old read select of bits 79:72 that the new
+                        cones no longer read
+cells_added      500    369 cells of the patch (338 copied gates and 31 registers),
+                        up to 10% more for the repair of the copies (37), one delay
+                        cell for each of the 39 new and changed registers' data pins,
+                        and about 50 buffers for release nets that the patch loads
+                        past their limits
+nets_rerouted    1,000  the 713 nets that the patch creates or connects to, the
                         repair's new nets, and some margin for nets that the router
-                        moves to make room
+                        moves to make room and for the routing retry's nets
 ===============  =====  ==========================================================
 
 In the first ECO run the patch stage added 3,283 cells, 93 of them repair

@@ -140,3 +140,14 @@ proc reroute_instances {names} {
     global_connect
   }
 }
+
+# Release registers whose pins lost their access points (DRT-1231) in the
+# ECO's detailed routing, at eight threads: u_lane.update_x[2]_reg/SI first
+# in both the first and the second ECO run, then, in the first run's
+# further tries, the other two. Their nets are routed again ahead of the
+# first try, which spares tries of about 30 minutes each. The retry takes
+# any other.
+set access_misses [list \
+  {u_lane.update_x\[2\]_reg} \
+  {u_lane.g_operator_product\[2\].u_product.product\[5\]_reg} \
+  {u_plane_buffers.read_data\[160\]_reg}]

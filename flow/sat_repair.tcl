@@ -43,7 +43,7 @@ proc route_and_report {} {
 if {[info exists ::env(ROUTE_RETRY_DB)]} {
   read_db $::env(ROUTE_RETRY_DB)
   load_corners
-  reroute_instances $::env(ROUTE_RETRY_NUDGE)
+  reroute_instances [concat $access_misses $::env(ROUTE_RETRY_NUDGE)]
   route_and_report
   exit
 }
@@ -318,6 +318,7 @@ foreach net [dict keys $touched] {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 fill_gaps
+reroute_instances $access_misses
 write_db $out/pre_route.odb
 if {[catch {route_and_report} message]} {
   puts "detailed routing stopped: $message"

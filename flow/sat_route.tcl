@@ -25,13 +25,14 @@ proc route_and_report {} {
 if {[info exists ::env(ROUTE_RETRY_DB)]} {
   read_db $::env(ROUTE_RETRY_DB)
   load_corners
-  reroute_instances $::env(ROUTE_RETRY_NUDGE)
+  reroute_instances [concat $access_misses $::env(ROUTE_RETRY_NUDGE)]
   route_and_report
   exit
 }
 
 read_db $build/sat_patch/$design.odb
 load_corners
+reroute_instances $access_misses
 if {[catch {route_and_report} message]} {
   puts "detailed routing stopped: $message"
   route_tries $script $build/sat_patch/$design.odb $message $out

@@ -35,33 +35,27 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "*.eco_*", "eco_repair_*", "*clipped*_reg", "sathold_*", "satbuf_*", "FILLER_*",
   "u_stream_out._39950_", "u_stream_out._39951_", "u_stream_out._39952_", "u_stream_out._39953_",
-  "u_stream_out._39954_", "u_stream_out._39955_", "u_stream_out._39956_", "u_stream_out._39957_",
-  "u_stream_out._39958_", "u_stream_out._39959_", "u_stream_out._39961_", "u_stream_out._39962_",
-  "u_stream_out._39963_", "u_stream_out._39964_", "u_stream_out._39965_", "u_stream_out._39966_",
-  "u_stream_out._39968_", "u_stream_out._39969_", "u_stream_out._39970_", "u_stream_out._39971_",
-  "u_stream_out._39972_", "u_stream_out._39973_", "u_stream_out._39974_", "u_stream_out._39976_",
-  "u_stream_out._39977_", "u_stream_out._39980_", "u_stream_out._39981_", "u_stream_out._39982_",
-  "u_stream_out._39984_", "u_stream_out._39985_", "u_stream_out._39987_", "u_stream_out._39988_",
-  "u_stream_out._39989_", "u_stream_out._39991_", "u_stream_out._39992_", "u_stream_out._39993_",
-  "u_stream_out._39995_", "u_stream_out._39996_", "u_stream_out._39998_", "u_stream_out._39999_",
-  "u_stream_out._40000_", "u_stream_out._40001_", "u_stream_out._40002_", "u_stream_out._40003_",
-  "u_stream_out._40004_", "u_stream_out._40005_", "u_stream_out._40007_", "u_stream_out._40008_",
-  "u_stream_out._40009_", "u_stream_out._40010_", "u_stream_out._40011_", "u_stream_out._40012_",
+  "u_stream_out._39954_", "u_stream_out._39957_", "u_stream_out._39958_", "u_stream_out._39959_",
+  "u_stream_out._39961_", "u_stream_out._39963_", "u_stream_out._39964_", "u_stream_out._39965_",
+  "u_stream_out._39966_", "u_stream_out._39968_", "u_stream_out._39969_", "u_stream_out._39972_",
+  "u_stream_out._39973_", "u_stream_out._39974_", "u_stream_out._39976_", "u_stream_out._39980_",
+  "u_stream_out._39981_", "u_stream_out._39982_", "u_stream_out._39984_", "u_stream_out._39985_",
+  "u_stream_out._39987_", "u_stream_out._39991_", "u_stream_out._39992_", "u_stream_out._39993_",
+  "u_stream_out._39995_", "u_stream_out._39998_", "u_stream_out._39999_", "u_stream_out._40000_",
+  "u_stream_out._40001_", "u_stream_out._40002_", "u_stream_out._40003_", "u_stream_out._40007_",
+  "u_stream_out._40008_", "u_stream_out._40009_", "u_stream_out._40010_", "u_stream_out._40012_",
   "u_stream_out._40013_", "u_stream_out._40014_", "u_stream_out._40015_", "u_stream_out._40016_",
-  "u_stream_out._40017_", "u_stream_out._40018_", "u_stream_out._40019_", "u_stream_out._40020_",
-  "u_stream_out._40021_", "u_stream_out._40022_", "u_stream_out._40023_", "u_stream_out._40024_",
-  "u_stream_out._40025_", "u_stream_out._40026_", "u_stream_out._40027_", "u_stream_out._40028_",
-  "u_stream_out._40029_", "u_stream_out._40030_", "u_stream_out._40031_", "u_stream_out._40032_",
-  "u_stream_out._40033_", "u_stream_out._40034_", "u_stream_out._40035_", "u_stream_out._40036_",
-  "u_stream_out._40037_", "u_stream_out._40038_", "u_stream_out._40039_", "u_stream_out._40040_",
-  "u_stream_out._40041_", "u_stream_out._40042_", "u_stream_out._40043_", "u_stream_out._40044_",
-  "u_stream_out._40045_", "u_stream_out._40046_", "u_stream_out._40047_", "u_stream_out._40048_",
-  "u_stream_out._40049_", "u_stream_out._40050_", "u_stream_out._40052_", "u_stream_out._40053_",
-  "u_stream_out._40054_", "u_stream_out._40055_", "u_stream_out._40056_", "u_stream_out._40057_",
-  "u_stream_out._40058_", "u_stream_out._40059_", "u_stream_out._40060_", "u_stream_out._40061_",
-  "u_stream_out._40064_", "u_stream_out._40065_", "u_stream_out._40066_", "u_stream_out._40067_",
+  "u_stream_out._40017_", "u_stream_out._40020_", "u_stream_out._40021_", "u_stream_out._40022_",
+  "u_stream_out._40023_", "u_stream_out._40025_", "u_stream_out._40026_", "u_stream_out._40027_",
+  "u_stream_out._40028_", "u_stream_out._40029_", "u_stream_out._40030_", "u_stream_out._40033_",
+  "u_stream_out._40034_", "u_stream_out._40035_", "u_stream_out._40036_", "u_stream_out._40038_",
+  "u_stream_out._40039_", "u_stream_out._40040_", "u_stream_out._40041_", "u_stream_out._40042_",
+  "u_stream_out._40043_", "u_stream_out._40046_", "u_stream_out._40047_", "u_stream_out._40048_",
+  "u_stream_out._40049_", "u_stream_out._40052_", "u_stream_out._40053_", "u_stream_out._40054_",
+  "u_stream_out._40055_", "u_stream_out._40056_", "u_stream_out._40057_", "u_stream_out._40060_",
+  "u_stream_out._40061_", "u_stream_out._40064_", "u_stream_out._40065_", "u_stream_out._40067_",
 ]
-reason = "The ECO adds the cells of the clipped-point count's cones (named eco_ within their unit) and the buffers of their setup repair (eco_repair_), its 31 registers (clipped in their names), which are also new clock sinks, and the repair stage's delay cells and buffers; fill cells are taken out around the new cells and placed again; the u_stream_out gates listed by name are the old read select of bits 79:72 of the update FIFO, removed when those bits took their new cones"
+reason = "The ECO adds the cells of the clipped-point count's cones (named eco_ within their unit) and the buffers of their setup repair (eco_repair_), its 31 registers (clipped in their names), which are also new clock sinks, and the repair stage's delay cells and buffers; fill cells are taken out around the new cells and placed again; the 80 u_stream_out gates listed by name (the patch stage's removed.txt) are the part of the old read select of bits 79:72 of the update FIFO that the new cones no longer read, removed when those bits took them"
 
 [[goal]]
 figure = "cells_moved"
@@ -73,15 +67,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 3600
+max = 500
 
 [[goal]]
 figure = "cells_removed"
-max = 104
+max = 80
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 1000
 
 [[fault]]
 name = "sat_model_ties_up"
