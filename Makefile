@@ -243,7 +243,7 @@ $(SAT_BUILD)/sat_route/key: flow/sat_route.tcl flow/sat_common.tcl flow/retry.tc
 $(SAT_BUILD)/sat_route/smg_tile.odb: $(SAT_BUILD)/sat_route/key
 	$(SAT_ENV) $(SAT_OPENROAD) flow/sat_route.tcl > $(@D)/route.log
 
-$(SAT_BUILD)/sat_repair/key: flow/sat_repair.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
+$(SAT_BUILD)/sat_repair/key: flow/sat_repair.tcl flow/scan.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
 	$(key)
 $(SAT_BUILD)/sat_repair/smg_tile.odb: $(SAT_BUILD)/sat_repair/key
 	$(SAT_ENV) $(SAT_OPENROAD) flow/sat_repair.tcl > $(@D)/repair.log

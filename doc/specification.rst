@@ -491,9 +491,9 @@ of 20 ps of setup margin are sized up, and an endpoint of new logic short
 of 5 ps of hold margin at any corner gets a delay cell.
 
 **Bounds.** The ECO's own sign-off holds the release's ports, pins, pin
-order, outline, placement and clock tree, with the new cells, the new
-clock sinks, the fill around them and the 104 swept gates listed as
-exceptions. Its goals on the figures of that comparison follow from the
+order, outline, placement and clock tree. The 31 new registers (new clock
+sinks) and the 80 swept gates are listed as exceptions, and added cells
+and fill placed again are no change of those items. Its goals on the figures of that comparison follow from the
 patch:
 
 ===============  =====  ==========================================================
@@ -513,6 +513,7 @@ nets_rerouted    1,000  the 713 nets that the patch creates or connects to, the
                         moves to make room and for the routing retry's nets
 ===============  =====  ==========================================================
 
-In the first ECO run the patch stage added 3,283 cells, 93 of them repair
-buffers (run record "Release 1.2, first ECO run"). The other figures have
-not yet been read from a sign-off run.
+In the second ECO run the patch added 369 cells and removed 80, and a probe
+of the frozen check before routing read 0 cells moved, 0 resized and 520
+nets rerouted (run record "Release 1.2, second ECO run"). The figures of a
+final ECO database have not yet been read.

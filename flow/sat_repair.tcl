@@ -8,6 +8,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] retry.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] sat_common.tcl]
 set_thread_count $threads
 set out [stage sat_repair]
@@ -152,11 +153,77 @@ foreach net [dict keys $nets] {
 }
 close $report
 
+# Release paths that new loads slowed
+# A release endpoint within the margin of a setup miss at SS whose worst
+# path crosses a release net with new loads gets those loads behind a
+# buffer beside the net's driver, so that the release's net carries one
+# small pin in their place.
+set setup_margin 20.0
+set crossed {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+  set nets {}
+  set through 0
+  foreach pin [[$path_end path] pins] {
+    set inst_name [string map {\\ {}} [regsub {/[^/]*$} [get_full_name $pin] {}]]
+    if {![dict exists $instances $inst_name]} {
+      continue
+    }
+    set inst [dict get $instances $inst_name]
+    if {[is_new $inst]} {
+      set through 1
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set iterm [$inst findITerm [regsub {^.*/} [get_full_name $pin] {}]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {!$through} {
+    foreach net $nets {
+      dict set crossed $net 1
+    }
+  }
+}
+set report [open $out/isolation_cells.txt w]
+puts $report "release nets on release paths within $setup_margin ps of a setup miss at SS: [dict size $crossed]"
+foreach net [dict keys $crossed] {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[is_new [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    continue
+  }
+  set name satbuf_[incr buffer_count]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set new $name 1
+  touch $buffer
+  puts $report "[$net getName]: [llength $loads] new loads behind $name"
+}
+close $report
+
 # Setup
 # Endpoints whose worst path at SS runs through a new cell and has less
-# than the margin get the new drivers on that path sized up, from the
-# endpoint back, as long as the worst slack of the block does not fall.
-set setup_margin 20.0
+# than the margin get the new drivers on that path sized up or given the
+# SLVT twin, from the endpoint back, as long as the worst slack of the
+# block does not fall.
 set report [open $out/setup_cells.txt w]
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
@@ -189,7 +256,12 @@ foreach endpoint $endpoints {
     set worst [worst_setup]
     set best [pin_slack $endpoint max {slow}]
     set chosen $before
-    foreach master [lrange [larger_cells $before] 0 2] {
+    set candidates [lrange [larger_cells $before] 0 2]
+    regsub {_L$} $before _SL twin
+    if {$twin ne $before && [$db findMaster $twin] ne "NULL"} {
+      lappend candidates $twin {*}[lrange [larger_cells $twin] 0 1]
+    }
+    foreach master $candidates {
       replace_cell [$inst getName] $master
       set trial [pin_slack $endpoint max {slow}]
       if {$trial > $best + 0.5 && [worst_setup] >= $worst - 0.01} {

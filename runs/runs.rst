@@ -398,7 +398,7 @@ bench's figures are in the second table.
      - 3,190 cells added, then 83 repair buffers
      - Release 1.2, first ECO run
    * - first release 1.2 ECO run on release 1.1's final database (eight threads)
-     - ECO patch with setup repair of new cells; detailed route stopped on DRT-1231 at three tries (a new release register each time), fourth try unfinished
+     - ECO patch with setup repair of new cells; detailed route stopped on DRT-1231 at three tries (a new release register each time), the fourth routed and its database was lost
      - -28.4 (placement estimate, whole block), -18.7 on residual_clipped
      -
      -
@@ -406,6 +406,33 @@ bench's figures are in the second table.
      -
      - 3,283 cells added (93 repair buffers), 104 removed
      - Release 1.2, first ECO run
+   * - first patch again, sweep in name order, three access misses routed again first (eight threads)
+     - ECO patch, detailed route at the first try (0 violations), extraction; repair stopped before its routing
+     - -100.2 (residual_clipped; release residual paths -15.0)
+     - -247.5
+     - +24.6 (SS), +5.8 (FF)
+     - 0
+     - 0 routing markers
+     - 3,283 cells added, 104 removed
+     - Release 1.2, second ECO run
+   * - second ECO run: cones ended on release nets by the functional match (eight threads)
+     - ECO patch, detailed route at the first try (0 violations), extraction; repair stopped on a script error
+     - -82.7 (m_upd_tdata[72]; release residual paths -45.8)
+     - -1,645.4
+     - +21.7 (SS), +11.6 (FF)
+     - 0
+     - 0 routing markers
+     - 369 cells added, 80 removed (frozen probe: 0 moved, 0 resized, 520 nets rerouted)
+     - Release 1.2, second ECO run
+   * - rebuild of release 1.1 (clean clone of f011337, ten threads)
+     - every stage, full sign-off, views and own checks; SIGNOFF OPEN on the DRC tool row
+     - +3.7 (sign-off)
+     - 0.0 (sign-off)
+     - +12.1 (FF, sign-off)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 12,178 (86,984 cells)
+     - Release 1.2, second ECO run
 
 .. list-table::
    :header-rows: 1

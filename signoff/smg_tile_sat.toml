@@ -33,7 +33,7 @@ reason = "scan chains are stitched by the flow after placement"
 start = "build/smg_tile/finish/smg_tile.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "*.eco_*", "eco_repair_*", "*clipped*_reg", "sathold_*", "satbuf_*", "FILLER_*",
+  "*clipped*_reg",
   "u_stream_out._39950_", "u_stream_out._39951_", "u_stream_out._39952_", "u_stream_out._39953_",
   "u_stream_out._39954_", "u_stream_out._39957_", "u_stream_out._39958_", "u_stream_out._39959_",
   "u_stream_out._39961_", "u_stream_out._39963_", "u_stream_out._39964_", "u_stream_out._39965_",
@@ -55,7 +55,7 @@ except = [
   "u_stream_out._40055_", "u_stream_out._40056_", "u_stream_out._40057_", "u_stream_out._40060_",
   "u_stream_out._40061_", "u_stream_out._40064_", "u_stream_out._40065_", "u_stream_out._40067_",
 ]
-reason = "The ECO adds the cells of the clipped-point count's cones (named eco_ within their unit) and the buffers of their setup repair (eco_repair_), its 31 registers (clipped in their names), which are also new clock sinks, and the repair stage's delay cells and buffers; fill cells are taken out around the new cells and placed again; the 80 u_stream_out gates listed by name (the patch stage's removed.txt) are the part of the old read select of bits 79:72 of the update FIFO that the new cones no longer read, removed when those bits took them"
+reason = "The 31 registers of the clipped-point count (clipped in their names) are new sinks of the clock tree, and the 80 u_stream_out gates listed by name (the patch stage's removed.txt) are the part of the old read select of bits 79:72 of the update FIFO that the new cones no longer read, removed when those bits took them. Added cells are not changes of the kept items and are counted by the goals"
 
 [[goal]]
 figure = "cells_moved"

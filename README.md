@@ -19,19 +19,23 @@ SRAM pin connections cross; the partial-sum SRAMs stand at the south-east,
 behind the coarse residual pins, and the update store along its pins north
 of them. The M8 and M9 straps over the whole block are its power pins.
 
-**Release 1.2 is not made yet.** It adds a count of clipped points to the
-status beat (bits 79:72) as a functional ECO on release 1.1's final
-database: the RTL, model and bench changes are patches in `eco/`, and the
-stages `sat-patch`, `sat-route` and `sat-repair` copy the new logic into
-that database, and the release's cells must not move. Its function checks
-pass in CI (bench, 100% coverage, 29 of 30 and 20 of 20 mutants). Its layout
-and sign-off have not yet completed in one `make signoff` run: in the first
-ECO run the new logic's worst path, into `residual_clipped`, read -244 ps
-at SS on placement estimates in a trial and -19 ps after a setup repair of
-the new cells alone (the release's own paths read -28 ps on the same
-estimates and meet after extraction), and a routing retry of the release's kind moved one
-release register by a site, which the ECO stages no longer do (run record
-"Release 1.2, first ECO run"). Release 1.1 below is still the hand-off.
+**Release 1.2 is not made yet, and its ECO does not meet timing.** It adds
+a count of clipped points to the status beat (bits 79:72) as a functional
+ECO on release 1.1's final database: the RTL, model and bench changes are
+patches in `eco/`, and the stages `sat-patch`, `sat-route` and
+`sat-repair` copy the new logic into that database without moving a
+release cell. Its function checks pass in CI (bench, 100% coverage, 29 of
+30 and 20 of 20 mutants). The ECO cones now end on release nets that carry
+the same values (a simulation match, which the sign-off equivalence check
+must prove), so the patch adds 369 cells and removes 80 instead of 3,283
+and 104. Routed at the first try, it read at SS, on the flow's own
+extraction before repair, -82.7 ps at `m_upd_tdata[72]` (the new read
+select of bits 79:72 behind the release's loaded read pointer) and -45.8
+ps on the release's own residual paths, whose nets the new cones load
+(run record "Release 1.2, second ECO run"). The repair stage, the finish,
+the ECO's sign-off and its views have not completed, and no
+`make signoff` has covered the ECO. Release 1.1 below is still the
+hand-off.
 
 **Release 1.1 is made, and it is not signed off.** `make signoff` at ten
 threads from a clean checkout of 59fb620 ran uninterrupted to GDS, views and
@@ -56,7 +60,9 @@ A rebuild of release 1.1 from a clean clone of its record commit (b421bff)
 on a new machine, `make signoff THREADS=10`, gave the same figures to the
 digit and the same verdict, now with 28 passed since the record check
 passes too, and the DRC `tool:` row tried again with sign-off 1.6d gave
-the same 28 markers.
+the same 28 markers. A second clean clone (of f011337, whose release flow
+is unchanged) gave the same verdict and figures again at ten threads, with
+every own check passing and failing on its fault.
 
 The fifth release 1.1 run's setup and slew misses, both on one bank 0
 select net that the hold stage's routing had made worse, closed in this
@@ -125,7 +131,7 @@ and the bench runs of the frozen RTL:
 ## Use
 
 The tools are those installed on the machine: Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy (for the ECO stages) and pytest
 (`python3 -m pip install pytest`, as `.ci/run` does; `signoff`'s faults
 check runs the model tests with it), and the
 `signoff` command, which is the project's sign-off and is needed for every
@@ -144,7 +150,7 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make m4-spacing` | M4 horizontal spacing over the whole final GDS, in place of `signoff`'s M4.S.2 (`make m4-spacing-fault` plants two wires 24 nm apart, where it must fail) |
 | `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
 | `make eco-sources` | release 1.2's sources: a copy of `rtl/`, `tb/`, `model/` and the test benches under `build/smg_tile_sat/src/` with the patches of `eco/` applied |
-| `make sat-finish` | release 1.2's ECO on release 1.1's final database: synthesis of the patched RTL, the changed registers' cones copied in and placed (`sat-patch`), incremental routing (`sat-route`), repair of the new logic alone (`sat-repair`) and the finish stage, into `build/smg_tile_sat/` |
+| `make sat-finish` | release 1.2's ECO on release 1.1's final database: synthesis of the patched RTL, the changed registers' cones, ended on release nets of equal values by a simulation of both netlists (`flow/sat_match.py`, which needs Python's numpy), copied in and placed (`sat-patch`), incremental routing (`sat-route`), repair of the new logic alone, with buffers between slowed release nets and their new loads (`sat-repair`) and the finish stage, into `build/smg_tile_sat/` |
 | `make sat-views`, `make sat-checks` | the views of release 1.2 and our own checks on its database and patched RTL |
 | `make signoff` | every stage from a clean checkout to GDS for release 1.1 and then release 1.2's ECO, the whole `signoff` run of both configurations in both modes beside the views and our own checks; 1 h 36 min on ten threads for release 1.1 alone in the sixth release 1.1 run, outside CI |
 
@@ -165,7 +171,7 @@ ten threads on another machine.
 |---|---|---|---|
 | 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
 | 1.1 | 59fb620 (record tagged) | `v1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (sixth release 1.1 run) |
-| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; no complete `make signoff` run yet |
+| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; the routed ECO misses setup (-82.7 ps before repair, second ECO run); no complete `make signoff` run yet |
 
 ## Layout of the repository
 
