@@ -132,11 +132,67 @@ paths at -59.5 and -75.1 ps.
 
 The repair stage then stopped on a script error before any repair
 (``pin_center``, a procedure of ``flow/scan.tcl`` that it did not load).
-It now loads it, and it has two more steps for this case, which have not
-yet run: a release endpoint within 20 ps of a setup miss whose worst path
+It now loads it, and it has two more steps for this case: a release
+endpoint within 20 ps of a setup miss whose worst path
 crosses a release net with new loads gets those loads behind a buffer
 beside the net's driver, and a new driver on a path short of the margin
 may also take its SLVT twin.
+
+A second try of the repair stage, with those steps, gave before its own
+routing (slack on the routed extraction for every old net, and no
+parasitics yet on the 13 new buffers' nets, so the figures are optimistic):
+
+.. code-block:: text
+
+   _47871_: 24 new loads behind satbuf_1          (slew and capacitance)
+   release nets on release paths within 20.0 ps of a setup miss at SS: 434
+   _46973_: 8 new loads behind satbuf_6 ... 11 more buffers, 13 in all
+   u_stream_out.m_upd_tdata[79]_reg/D setup -29.2
+   u_stream_out.m_upd_tdata[78]_reg/D setup -24.8
+   u_lane.residual_clipped_reg/D setup -14.6 -> -13.8
+   u_stream_out.m_upd_tdata[72]_reg/D setup -4.9      (-82.7 before the buffers)
+   endpoints through new cells within 5.0 ps of a hold miss: 0
+   nets routed again: 30
+
+The sizing step found no larger or SLVT cell that helped the read select's
+last gates, which drive the release's ``m_upd_tdata`` registers.
+
+The stage then legalized the 13 buffers (382 cells added in all) and one resized cell with every
+release cell locked, routed the 30 changed nets with the three listed
+registers' nets (0 violations at the first try) and extracted again:
+
+.. code-block:: text
+
+   slow setup WNS   -45.6 ps  TNS    -209.6 ps  hold WNS    21.7 ps  TNS       0.0 ps
+   fast setup WNS   209.4 ps  TNS       0.0 ps  hold WNS    11.6 ps  TNS       0.0 ps
+   slew and capacitance: no pin over the limit at SS, TT or FF
+
+   m_upd_tready (in)                      789.5
+   u_stream_out._41942_/Y (NOR2x2, release)  991.5
+   u_stream_out._40555_/Y (INVx6, release)  1060.7
+   satbuf_7/Y (BUFx2, 8 new loads)         1126.3    65.6 ps
+   u_stream_out.eco_43/Y (AOI21x1)         1163.8
+   u_stream_out.eco_268/Y (AOI22x1)        1248.4    84.7 ps into the register's long wire
+   library setup time                      -47.2
+   -45.6 slack (VIOLATED)    u_stream_out.m_upd_tdata[79]_reg/D
+
+   m_upd_tdata[78] -43.2, [75] -30.7, [77] -23.7, [72] -20.5, [73] -17.1, [76] -15.2,
+   residual_clipped -9.0, m_upd_tdata[74] -2.5, m_upd_tlast (release) -2.2
+
+The buffers took the release's residual paths out of the worst ten, but
+release 1.1's worst slack at SS, +3.7 ps, is now -2.2 ps on the release's
+``m_upd_tlast`` input path, whose net feeds new loads too, so the margin
+has shrunk and the ECO fails its own rule. The new read select's last gate
+(AOI22x1, which has no larger size in the library) drives its register's
+D pin over a long wire, and the buffer in front of its eight loads is the
+smallest. The finish, the ECO's sign-off, its views and its own checks did
+not run in this session.
+
+For the next run: buffers sized to their loads, a buffer or a placement
+beside the register after each last gate of the read select, the
+``m_upd_tready`` net's new loads behind a buffer as well (its release path
+is within the margin only once they load it), and the repair's search
+widened to paths that end on release registers fed by new gates.
 
 A probe of the frozen check on this patch before routing gave cells_added
 369, cells_removed 80, cells_resized 0, cells_moved 0 and nets_rerouted 520
@@ -150,9 +206,8 @@ setup +3.742 ps, hold +12.063 ps, 109.83 mW and the same 28 M4.S.2 markers
 of the ``tool:`` row, and every own check passed and failed on its planted
 fault. Its ECO stages, at that commit's copies, were stopped.
 
-Next, in order: the repair stage as it now stands, with the buffers behind
-the loaded release nets; if the read select still misses, a patch that
-takes the update FIFO's read data of bits 79:72 from a register copy of the
-read pointer near the new gates, rather than from the release's loaded
-select; then the finish, the ECO's sign-off and its own checks, and one
-``make signoff`` from a clean checkout.
+Next, in order: the repair changes above; if the read select still
+misses, a patch that takes the update FIFO's read data of bits 79:72 from a
+register copy of the read pointer near the new gates, rather than from the
+release's loaded select; then the finish, the ECO's sign-off and its own
+checks, and one ``make signoff`` from a clean checkout.

@@ -424,6 +424,15 @@ bench's figures are in the second table.
      - 0 routing markers
      - 369 cells added, 80 removed (frozen probe: 0 moved, 0 resized, 520 nets rerouted)
      - Release 1.2, second ECO run
+   * - second ECO run, repair stage (13 buffers behind new loads of slowed release nets)
+     - ECO repair, detailed route of 30 changed nets at the first try (0 violations), extraction
+     - -45.6 (m_upd_tdata[79]; release m_upd_tlast -2.2)
+     - -209.6
+     - +21.7 (SS), +11.6 (FF)
+     - 0
+     - 0 routing markers
+     - 382 cells added (13 repair buffers), 80 removed
+     - Release 1.2, second ECO run
    * - rebuild of release 1.1 (clean clone of f011337, ten threads)
      - every stage, full sign-off, views and own checks; SIGNOFF OPEN on the DRC tool row
      - +3.7 (sign-off)

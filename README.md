@@ -28,14 +28,15 @@ release cell. Its function checks pass in CI (bench, 100% coverage, 29 of
 30 and 20 of 20 mutants). The ECO cones now end on release nets that carry
 the same values (a simulation match, which the sign-off equivalence check
 must prove), so the patch adds 369 cells and removes 80 instead of 3,283
-and 104. Routed at the first try, it read at SS, on the flow's own
-extraction before repair, -82.7 ps at `m_upd_tdata[72]` (the new read
-select of bits 79:72 behind the release's loaded read pointer) and -45.8
-ps on the release's own residual paths, whose nets the new cones load
-(run record "Release 1.2, second ECO run"). The repair stage, the finish,
-the ECO's sign-off and its views have not completed, and no
-`make signoff` has covered the ECO. Release 1.1 below is still the
-hand-off.
+and 104. Routed at the first try and repaired (buffers between slowed
+release nets and their new loads), it read -45.6 ps at SS on the flow's
+own extraction, at `m_upd_tdata[79]` behind the new read select of bits
+79:72, and release 1.1's own worst path fell from +3.7 to -2.2 ps
+(`m_upd_tlast`, whose input net the new gates load), so the ECO breaks its
+own rule (run record "Release 1.2, second ECO run"; both rows stand in
+`signoff/pending`). The finish, the ECO's sign-off, its views and its own
+checks have not run, and no `make signoff` has covered the ECO. Release
+1.1 below is still the hand-off.
 
 **Release 1.1 is made, and it is not signed off.** `make signoff` at ten
 threads from a clean checkout of 59fb620 ran uninterrupted to GDS, views and
@@ -171,7 +172,7 @@ ten threads on another machine.
 |---|---|---|---|
 | 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
 | 1.1 | 59fb620 (record tagged) | `v1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (sixth release 1.1 run) |
-| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; the routed ECO misses setup (-82.7 ps before repair, second ECO run); no complete `make signoff` run yet |
+| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; the routed and repaired ECO misses setup (-45.6 ps at SS on the flow's extraction, second ECO run); no complete `make signoff` run yet |
 
 ## Layout of the repository
 
