@@ -33,7 +33,7 @@ release nets and their new loads), it read -45.6 ps at SS on the flow's
 own extraction, at `m_upd_tdata[79]` behind the new read select of bits
 79:72, and release 1.1's own worst path fell from +3.7 to -2.2 ps
 (`m_upd_tlast`, whose input net the new gates load), so the ECO breaks its
-own rule (run record "Release 1.2, second ECO run"; both rows stand in
+own rule (run record "Release 1.2, second ECO run"; the setup row stands in
 `signoff/pending`). The finish, the ECO's sign-off, its views and its own
 checks have not run, and no `make signoff` has covered the ECO. Release
 1.1 below is still the hand-off.
