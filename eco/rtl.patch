@@ -1,5 +1,5 @@
 diff --git a/rtl/smg_lane.sv b/rtl/smg_lane.sv
-index 74b7b67..91bd563 100644
+index 74b7b67..afeb8cb 100644
 --- a/rtl/smg_lane.sv
 +++ b/rtl/smg_lane.sv
 @@ -32,11 +32,13 @@ module smg_lane #(
@@ -47,27 +47,35 @@ index 74b7b67..91bd563 100644
    end
  
    logic [X_BITS-1:0] l3_x;
-@@ -439,6 +445,11 @@ module smg_lane #(
+@@ -439,6 +445,17 @@ module smg_lane #(
                        + 28'(flipped[1]) + 28'(flipped[2]) + 28'(flipped[3]) + correction;
    assign residual_new = saturate(32'(residual_sum));
  
 +  // L5 clip flag
-+  logic residual_sum_clipped;
++  // The sum lies in the 24-bit range exactly where its bits 27:23 are all
++  // equal. Those bits are registered with the residual and tested after
++  // the register, since the carry into them comes last.
++  logic [4:0] residual_top;
++  logic residual_interior;
++  logic residual_product_clipped;
 +
-+  assign residual_sum_clipped = residual_sum > 28'sd8388607 || residual_sum < -28'sd8388608;
++  assign residual_clipped = residual_product_clipped
++                          | (residual_interior & !(&residual_top || !(|residual_top)));
 +
    logic [23:0] l5_u;
    logic [23:0] l5_d;
    logic [11:0] l5_dinv;
-@@ -449,6 +460,7 @@ module smg_lane #(
+@@ -449,6 +466,9 @@ module smg_lane #(
      residual_y <= l4_y;
      residual_z <= l4_z;
      residual_last_plane <= l4_last_plane;
-+    residual_clipped <= l4_interior & (|l4_product_clipped | residual_sum_clipped);
++    residual_top <= residual_sum[27:23];
++    residual_interior <= l4_interior;
++    residual_product_clipped <= l4_interior & |l4_product_clipped;
      l5_u <= l4_u;
      l5_d <= l4_d;
      l5_dinv <= l4_dinv;
-@@ -456,6 +468,7 @@ module smg_lane #(
+@@ -456,6 +476,7 @@ module smg_lane #(
  
    // L6-L7 z = dinv * r
    logic signed [23:0] l7_z;
@@ -75,7 +83,7 @@ index 74b7b67..91bd563 100644
  
    smg_mul_rne #(
      .A_WIDTH  (12),
-@@ -468,36 +481,43 @@ module smg_lane #(
+@@ -468,36 +489,43 @@ module smg_lane #(
      .stage2_clk (stage_clk[7]),
      .a          (l5_dinv),
      .b          (residual),
@@ -120,7 +128,7 @@ index 74b7b67..91bd563 100644
  
    smg_mul_rne #(
      .A_WIDTH  (16),
-@@ -510,7 +530,8 @@ module smg_lane #(
+@@ -510,7 +538,8 @@ module smg_lane #(
      .stage2_clk (stage_clk[9]),
      .a          (cfg_alpha),
      .b          (l7_z),
@@ -130,7 +138,7 @@ index 74b7b67..91bd563 100644
    );
  
    smg_mul_rne #(
-@@ -524,27 +545,32 @@ module smg_lane #(
+@@ -524,27 +553,32 @@ module smg_lane #(
      .stage2_clk (stage_clk[9]),
      .a          (cfg_beta),
      .b          (l7_d),
@@ -164,7 +172,7 @@ index 74b7b67..91bd563 100644
    end
  
    // L10 d' and u'
-@@ -553,6 +579,7 @@ module smg_lane #(
+@@ -553,6 +587,7 @@ module smg_lane #(
    // of d' while d' itself is summed, so that its saturation only picks one.
    logic signed [24:0] direction_sum;
    logic signed [23:0] direction;
@@ -172,7 +180,7 @@ index 74b7b67..91bd563 100644
    logic signed [23:0] solution_open;
    logic signed [23:0] solution_high;
    logic signed [23:0] solution_low;
-@@ -560,7 +587,8 @@ module smg_lane #(
+@@ -560,7 +595,8 @@ module smg_lane #(
  
    assign direction_sum = l9_alpha_product + l9_beta_product;
    assign direction = saturate(32'(direction_sum));
@@ -182,7 +190,7 @@ index 74b7b67..91bd563 100644
    assign solution_high = saturate(32'($signed(l9_u)) + 32'sd8388607);
    assign solution_low = saturate(32'($signed(l9_u)) - 32'sd8388608);
  
-@@ -572,11 +600,21 @@ module smg_lane #(
+@@ -572,11 +608,22 @@ module smg_lane #(
      else
        solution = solution_open;
  
@@ -193,7 +201,8 @@ index 74b7b67..91bd563 100644
 +  logic solution_clipped;
 +
 +  assign direction_clipped = direction_sum > 25'sd8388607 || direction_sum < -25'sd8388608;
-+  assign solution_clipped = solution_sum > 26'sd8388607 || solution_sum < -26'sd8388608;
++  // In range exactly where bits 25:23 are all equal, as for the residual
++  assign solution_clipped = !(&solution_sum[25:23] || !(|solution_sum[25:23]));
 +
    always_ff @(posedge stage_clk[10]) begin
      update_u <= solution;

@@ -211,15 +211,89 @@ foreach entry $sat_changed {
   sweep $old
 }
 
-# Places: each new cell at the centre of the placed pins on its nets,
-# repeated so that cells deep in a cone follow their neighbours
+# A changed register's private cone, the new cells whose every load is
+# that register's D pin or another cell of the cone, goes beside the
+# register, where the release had the logic that it replaces. Placed at
+# the centre of their nets, these cells followed the status count and the
+# beat select up to 70 um away from the output register, and the late
+# enable of the output beat then drove that wire into D (-45.6 ps at SS
+# in the second ECO run).
+set new_set {}
+foreach inst $cells {
+  dict set new_set $inst 1
+}
+set owner {}
+foreach entry $sat_changed {
+  set register [$block findInst [lindex $entry 0]]
+  set d_net [[$register findITerm D] getNet]
+  if {[llength [$d_net getITerms]] != 2 || [llength [$d_net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$d_net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $new_set [$iterm getInst]]} {
+      dict set owner [$iterm getInst] $register
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst $cells {
+    if {[dict exists $owner $inst]} {
+      continue
+    }
+    set mine ""
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set mine NONE
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm} {
+          continue
+        }
+        incr loads
+        set load [$other getInst]
+        if {![dict exists $owner $load]} {
+          set mine NONE
+        } elseif {$mine eq ""} {
+          set mine [dict get $owner $load]
+        } elseif {$mine ne [dict get $owner $load]} {
+          set mine NONE
+        }
+      }
+    }
+    if {$loads > 0 && $mine ne "" && $mine ne "NONE"} {
+      dict set owner $inst $mine
+      set grown 1
+    }
+  }
+}
+
+# Places: a private cone's cells at their register, and every other new
+# cell at the centre of the placed pins on its nets, repeated so that
+# cells deep in a cone follow their neighbours
 set new_cells [concat $cells [dict keys $added]]
 set placed {}
 foreach inst $new_cells {
   dict set placed $inst 0
 }
+set private_cells {}
+dict for {inst register} $owner {
+  lassign [$register getLocation] x y
+  $inst setLocation $x $y
+  dict set placed $inst 1
+  lappend private_cells $inst
+}
+puts "cells placed beside the changed register that they alone serve: [llength $private_cells]"
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $owner $inst]} {
+      continue
+    }
     set sx 0
     set sy 0
     set n 0
@@ -257,6 +331,75 @@ dict for {inst done} $placed {
     error "ECO patch: no placed neighbour for [$inst getName]"
   }
 }
+
+# A new input on a release net takes the copy of that net, among the
+# release's plain buffers below it, whose pins lie nearest to the cell.
+# The match names the net at the root of such a tree, since a buffer's
+# output is never a candidate; on the root the read select of the output
+# beat took 40 new loads, 16 on a register's QN, and release paths through
+# it fell to -81 ps at SS before repair (third ECO run), where the release
+# had served those bits from buffered copies beside them.
+proc buffer_tree {net} {
+  set tree [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend tree {*}[buffer_tree $output]
+    }
+  }
+  return $tree
+}
+set new_cell_set {}
+foreach inst $cells {
+  dict set new_cell_set $inst 1
+}
+set trees {}
+set moved_loads 0
+foreach inst $cells {
+  lassign [$inst getLocation] cx cy
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {![dict exists $trees $net]} {
+      dict set trees $net [buffer_tree $net]
+    }
+    set tree [dict get $trees $net]
+    if {[llength $tree] < 2} {
+      continue
+    }
+    set best $net
+    set best_distance ""
+    foreach candidate $tree {
+      foreach other [$candidate getITerms] {
+        if {[dict exists $new_cell_set [$other getInst]]} {
+          continue
+        }
+        lassign [[$other getInst] getLocation] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set best $candidate
+        }
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      dict set touched $best 1
+      incr moved_loads
+    }
+  }
+}
+puts "new loads moved onto a nearer buffered copy of their release net: $moved_loads"
 
 # Clock: the nearest leaf buffer below the register's clock gate, or on the
 # free tree for the clock port

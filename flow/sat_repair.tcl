@@ -201,8 +201,17 @@ foreach net [dict keys $crossed] {
   if {$driver eq "NULL" || [llength $loads] == 0} {
     continue
   }
+  # Sized to its loads: a BUFx2 took 65.6 ps at SS to drive the eight
+  # new loads of the output beat's enable (second ECO run)
+  if {[llength $loads] <= 2} {
+    set master BUFx2_ASAP7_75t_L
+  } elseif {[llength $loads] <= 6} {
+    set master BUFx4_ASAP7_75t_L
+  } else {
+    set master BUFx6f_ASAP7_75t_L
+  }
   set name satbuf_[incr buffer_count]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -215,7 +224,7 @@ foreach net [dict keys $crossed] {
   $buffer setPlacementStatus PLACED
   dict set new $name 1
   touch $buffer
-  puts $report "[$net getName]: [llength $loads] new loads behind $name"
+  puts $report "[$net getName]: [llength $loads] new loads behind $name ($master)"
 }
 close $report
 

@@ -33,7 +33,7 @@ reason = "scan chains are stitched by the flow after placement"
 start = "build/smg_tile/finish/smg_tile.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "*clipped*_reg",
+  "*clipped*_reg", "u_lane.residual_top*_reg", "u_lane.residual_interior_reg",
   "u_stream_out._39950_", "u_stream_out._39951_", "u_stream_out._39952_", "u_stream_out._39953_",
   "u_stream_out._39954_", "u_stream_out._39957_", "u_stream_out._39958_", "u_stream_out._39959_",
   "u_stream_out._39961_", "u_stream_out._39963_", "u_stream_out._39964_", "u_stream_out._39965_",
@@ -55,7 +55,7 @@ except = [
   "u_stream_out._40055_", "u_stream_out._40056_", "u_stream_out._40057_", "u_stream_out._40060_",
   "u_stream_out._40061_", "u_stream_out._40064_", "u_stream_out._40065_", "u_stream_out._40067_",
 ]
-reason = "The 31 registers of the clipped-point count (clipped in their names) are new sinks of the clock tree, and the 80 u_stream_out gates listed by name (the patch stage's removed.txt) are the part of the old read select of bits 79:72 of the update FIFO that the new cones no longer read, removed when those bits took them. Added cells are not changes of the kept items and are counted by the goals"
+reason = "The 37 registers of the clipped-point count (clipped in their names, and the residual's top five bits and interior flag, which the residual's clip test reads one register later) are new sinks of the clock tree, and the 80 u_stream_out gates listed by name (the patch stage's removed.txt) are the part of the old read select of bits 79:72 of the update FIFO that the new cones no longer read, removed when those bits took them. Added cells are not changes of the kept items and are counted by the goals"
 
 [[goal]]
 figure = "cells_moved"
