@@ -95,6 +95,7 @@ $(BUILD)/finish/smg_tile.odb: $(BUILD)/finish/key
 # on a placed database copied into $(BUILD)/finish, with make -o on that
 # file, needs VIEWS_ESTIMATE=1 to take the SPEF from the placement estimate.
 $(BUILD)/finish/smg_tile.gds: $(BUILD)/finish/smg_tile.odb
+$(BUILD)/finish/smg_tile.spef: $(BUILD)/finish/smg_tile.odb
 
 $(BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(BUILD)/finish/smg_tile.odb $(BUILD)/finish/smg_tile.gds FORCE
 	$(key)
@@ -228,15 +229,25 @@ MATCH_LIBERTY = $(wildcard $(foreach vt,L SL,$(foreach kind,AO INVBUF OA SIMPLE,
 
 # The patch starts from release 1.1's final database, its synthesized
 # netlist and its scan chains
-$(SAT_BUILD)/sat_patch/key: flow/sat_match.py flow/sat_cones.tcl flow/sat_patch.tcl flow/sat_common.tcl flow/scan.tcl flow/stubs.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
-    $(SAT_BUILD)/synth/smg_tile.v $(BUILD)/synth/smg_tile.v $(BUILD)/finish/smg_tile.odb $(BUILD)/cts/scan_chains.txt FORCE
+$(SAT_BUILD)/sat_patch/key: flow/sat_match.py flow/sat_prove.py flow/sat_cones.tcl flow/sat_slack.tcl flow/sat_patch.tcl flow/sat_common.tcl flow/scan.tcl flow/stubs.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
+    $(SAT_BUILD)/synth/smg_tile.v $(BUILD)/synth/smg_tile.v $(BUILD)/finish/smg_tile.odb $(BUILD)/finish/smg_tile.spef $(BUILD)/cts/scan_chains.txt FORCE
 	$(key)
 $(SAT_BUILD)/sat_patch/smg_tile.odb: $(SAT_BUILD)/sat_patch/key
 	python3 flow/sat_match.py $(BUILD)/synth/smg_tile.v $(SAT_BUILD)/synth/smg_tile.v $(@D)/match.txt $(MATCH_LIBERTY) > $(@D)/match.log
-	$(SAT_ENV) SAT_MATCH=$(abspath $(@D)/match.txt) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
-	  $(SAT_OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log
+	rm -f $(@D)/refuted.txt $(@D)/prove.log
+	for round in 1 2 3 4 5 6 7 8; do \
+	  $(SAT_ENV) SAT_MATCH=$(abspath $(@D)/match.txt) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
+	    $(SAT_OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log || exit 1; \
+	  echo "round $$round" >> $(@D)/prove.log; \
+	  THREADS=$(SAT_THREADS) python3 flow/sat_prove.py $(BUILD)/synth/smg_tile.v $(SAT_BUILD)/synth/smg_tile.v $(@D)/cones.tcl $(@D)/match.txt \
+	    $(@D)/refuted.txt $(@D)/prove $(MATCH_LIBERTY) >> $(@D)/prove.log; status=$$?; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status != 3 ] || [ $$round = 8 ]; then echo "ECO match: proof did not settle, see $(@D)/prove.log"; exit 1; fi; \
+	done
+	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_SPEF=$(abspath $(BUILD)/finish/smg_tile.spef) \
+	  $(SAT_OPENROAD) flow/sat_slack.tcl > $(@D)/slack.log
 	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_CHAINS=$(abspath $(BUILD)/cts/scan_chains.txt) \
-	  $(SAT_OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log
+	  RELEASE_SLACK=$(abspath $(@D)/release_slack.txt) $(SAT_OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log
 
 $(SAT_BUILD)/sat_route/key: flow/sat_route.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_patch/smg_tile.odb FORCE
 	$(key)

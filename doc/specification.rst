@@ -419,7 +419,9 @@ Stage  Flag
 =====  ==================================================================
 L4     the six operator products' flags
 L5     ``residual_clipped``: any L4 flag, or ``r`` saturated; interior
-       points only
+       points only (the sum's bits 27:23, the or of the L4 flags and the
+       interior flag are registered, and the range test is made after
+       the registers)
 L6-L7  carried
 L8     or the flag of ``z``
 L9     carried
@@ -438,9 +440,19 @@ the unit's reset. The status register takes the count's next value on the
 edge after the request's transfer, beside the other status fields, and the
 output register places it in bits 79:72.
 
-The ECO adds 31 registers (the 9 product flags, 6 lane flags, the 8-bit
-count and its 8-bit copy in the status register) and changes 8 (bits 79:72
-of the ``m_upd_tdata`` register). It needs no new clock gate: every new
+The sum of ``r`` lies in the 24-bit range exactly where its bits 27:23 are
+all equal, and the carry into those bits arrives last, so the range test
+of ``r`` is made on registered copies of those bits: the flag leaves the
+lane in the same cycle as ``r``, and no test stands between the adder and
+a register. Written as two magnitude comparisons on the sum, the test put
+eight gates in series after the carry (run record "Release 1.2, second
+ECO run"). The test of ``u + pa + pb`` is written the same way, on bits
+25:23, without the registers.
+
+The ECO adds 37 registers (the 9 product flags, 5 lane flags, the
+residual's 5 top bits, its interior flag, the or of its L4 flags, the
+8-bit count and its 8-bit copy in the status register) and changes 8
+(bits 79:72 of the ``m_upd_tdata`` register). It needs no new clock gate: every new
 register sits behind a gate that the release already has, or on the free
 clock.
 
@@ -456,9 +468,15 @@ names of gates and nets do not, so the patch is found by registers:
   ends the cone there, and the release's net is used instead. Both
   netlists are simulated on the same 2,048 random values of every register,
   port and macro output, and two nets match when they agree on all of them
-  and each value occurs at least 32 times. The match rests on simulation,
-  and the sign-off equivalence check of the final netlist against the
-  patched RTL proves it;
+  and each value occurs at least 32 times;
+* each pair that a cone ends on is then proved: both nets' fan-in cones,
+  down to register outputs, ports and macro outputs of the same names, go
+  to ABC's combinational equivalence check, and a pair that it does not
+  prove equivalent (a difference, or its limits reached) leaves the match,
+  and the cones are traced again, until every pair at the boundary is
+  proved. Random values hardly ever give a carry through many bits or a
+  sum equal to a range limit, and the simulation alone had matched 54 of
+  271 such pairs that differ;
 * a gate of the cone whose master and input nets match a gate of the
   release's netlist is not copied, and its output in the release's database
   is used instead;
@@ -467,16 +485,23 @@ names of gates and nets do not, so the patch is found by registers:
   removed.
 
 With the frozen RTL the cones hold 4,037 gates when traced to registers
-alone. With the functional match they end on 269 release nets (among them
-the sums and range tests of the residual, the products and the update), so
-338 gates are copied, and the count with its status copy and the read
-select of bits 79:72 are most of them. Without the match the copies held
+alone. With the proved match they end on 346 release nets (among them the
+sums of the residual, the products and the update), so 600 gates are
+copied: the count with its status copy, the read select of bits 79:72,
+and the high bits of the products' rounding sums with their range
+tests, where the proof took pairs out of the match (third ECO run). Without the match the copies held
 the second-stage adders of every product again, 3,159 gates (run record
 "Release 1.2, first ECO run"). The sweep removes the part of the old read
 select of bits 79:72 that the new cones no longer read (80 gates).
 
-New cells are placed at the centre of the pins that they connect to and
-legalized with every cell of the release locked. A new cell joins the fence
+A changed register's private cone, the new cells whose every load is
+that register or another cell of the cone, is placed at the register,
+where the release had the logic that it replaces. Every other new cell is
+placed at the centre of the pins that it connects to. A new input on a
+release net then takes the copy of that net, among the release's plain
+buffers below it, whose pins lie nearest to the cell, since the match
+names the net at the root of such a tree. The new cells are legalized
+with every cell of the release locked. A new cell joins the fence
 that holds every cell of its unit. A new register is a scan flip-flop
 clocked from the nearest leaf buffer below its clock gate, and it enters
 its scan chain just ahead of the nearest flip-flop on the same leaf, whose
@@ -486,7 +511,10 @@ access point (DRT-1231), the nets on that instance's pins lose their wires
 and are routed again, and decap cells that abut it give way to plain fill,
 so no cell of the release moves. A repair stage then works on the new cells alone: a new driver of a
 net over the slew or capacitance limit is sized up, a net of the release
-over the limit hands its new loads to a buffer, new drivers on paths short
+over the limit hands its new loads to a buffer, a net of the release on a
+release path within 20 ps of a setup miss at SS hands its new loads to a
+buffer beside its driver (BUFx2 for up to two loads, BUFx4 for up to six,
+BUFx6f above), new drivers on paths short
 of 20 ps of setup margin are sized up, and an endpoint of new logic short
 of 5 ps of hold margin at any corner gets a delay cell.
 
@@ -503,12 +531,12 @@ cells_moved      0      no cell of the release moves
 cells_resized    0      no cell of the release changes size
 cells_removed    80     the part of the old read select of bits 79:72 that the new
                         cones no longer read
-cells_added      500    369 cells of the patch (338 copied gates and 31 registers),
-                        up to 10% more for the repair of the copies (37), one delay
-                        cell for each of the 39 new and changed registers' data pins,
+cells_added      800    637 cells of the patch (600 copied gates and 37 registers),
+                        up to 10% more for the repair of the copies (64), one delay
+                        cell for each of the 45 new and changed registers' data pins,
                         and about 50 buffers for release nets that the patch loads
-                        past their limits
-nets_rerouted    1,000  the 713 nets that the patch creates or connects to, the
+                        past their limits or whose release paths it slows
+nets_rerouted    1,500  the 1,137 nets that the patch creates or connects to, the
                         repair's new nets, and some margin for nets that the router
                         moves to make room and for the routing retry's nets
 ===============  =====  ==========================================================

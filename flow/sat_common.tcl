@@ -24,7 +24,7 @@ proc eco_paths {out tag} {
   report_checks -scenes {slow fast typ} -path_delay min -group_path_count 10 -digits 1 > $out/paths_hold_$tag.txt
   set new {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {eco_|clipped|^sat} [$inst getName]]} {
+    if {[regexp {eco_|clipped|^sat|satiso_|residual_top|residual_interior} [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           lappend new [$inst getName]/[[$iterm getMTerm] getName]
@@ -151,3 +151,36 @@ set access_misses [list \
   {u_lane.update_x\[2\]_reg} \
   {u_lane.g_operator_product\[2\].u_product.product\[5\]_reg} \
   {u_plane_buffers.read_data\[160\]_reg}]
+
+# Worst setup slack at SS, in ps, of the paths through a driver pin
+proc through_slack {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "ECO: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -through $pin -path_delay max -scenes slow -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# A release net and the nets of the release's plain buffers below it, which
+# carry the same value; instances in the dict skip are left out
+proc release_buffer_tree {net {skip {}}} {
+  set tree [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $skip $inst] || ![regexp {^BUFx[0-9]+f?_ASAP7} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend tree {*}[release_buffer_tree $output $skip]
+    }
+  }
+  return $tree
+}

@@ -4,9 +4,10 @@ Both synthesized netlists are simulated on the same random values of every
 register output, port and macro output, 64 bits per word. A net of the
 patched netlist whose values equal those of a release net is written out
 with that net's driver, so that the ECO can read the release's net instead
-of copying the cone behind it. The match rests on simulation only; the
-sign-off equivalence check of the final netlist against the patched RTL is
-what proves it.
+of copying the cone behind it. Simulation misses values that random
+words hardly ever give (a carry through 18 bits, a sum equal to a range
+limit), so flow/sat_prove.py proves each pair that a cone ends on, and
+takes out of this file those that it does not prove.
 """
 
 import gzip

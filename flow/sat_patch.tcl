@@ -339,23 +339,6 @@ dict for {inst done} $placed {
 # beat took 40 new loads, 16 on a register's QN, and release paths through
 # it fell to -81 ps at SS before repair (third ECO run), where the release
 # had served those bits from buffered copies beside them.
-proc buffer_tree {net} {
-  set tree [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^BUFx[0-9]+f?_ASAP7} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend tree {*}[buffer_tree $output]
-    }
-  }
-  return $tree
-}
 set new_cell_set {}
 foreach inst $cells {
   dict set new_cell_set $inst 1
@@ -370,7 +353,7 @@ foreach inst $cells {
       continue
     }
     if {![dict exists $trees $net]} {
-      dict set trees $net [buffer_tree $net]
+      dict set trees $net [release_buffer_tree $net $new_cell_set]
     }
     set tree [dict get $trees $net]
     if {[llength $tree] < 2} {
@@ -400,6 +383,81 @@ foreach inst $cells {
   }
 }
 puts "new loads moved onto a nearer buffered copy of their release net: $moved_loads"
+
+# New loads off release nets with little slack. A release net on which
+# release 1.1 has less than the margin of setup slack at SS (flow/
+# sat_slack.tcl) hands its new loads to a buffer, which hangs on the copy
+# of the net in its buffer tree with the most slack. The release net then
+# keeps its pins and its wires. Left to the repair after routing, the
+# buffer's pin on the output beat's advance net and that net's routing
+# again cost release 1.1's m_upd_tlast path 9.7 ps (third ECO run).
+set release_slack {}
+set file [open $::env(RELEASE_SLACK)]
+while {[gets $file line] >= 0} {
+  if {![string match #* $line]} {
+    dict set release_slack [lindex $line 0] [lindex $line 1]
+  }
+}
+close $file
+set isolation_margin 20.0
+set new_loads {}
+foreach inst $cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $release_slack [$net getName]]} {
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+}
+set isolation_count 0
+foreach name [lsort [dict keys $new_loads]] {
+  set slack [dict get $release_slack $name]
+  if {$slack >= $isolation_margin} {
+    continue
+  }
+  set net [$block findNet $name]
+  set loads [dict get $new_loads $name]
+  set hang $net
+  set hang_slack $slack
+  foreach candidate [lrange [release_buffer_tree $net $new_cell_set] 1 end] {
+    set candidate_name [$candidate getName]
+    if {[dict exists $release_slack $candidate_name] && [dict get $release_slack $candidate_name] > $hang_slack} {
+      set hang $candidate
+      set hang_slack [dict get $release_slack $candidate_name]
+    }
+  }
+  set driver NULL
+  foreach iterm [$hang getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[llength $loads] <= 2} {
+    set master BUFx2_ASAP7_75t_L
+  } elseif {[llength $loads] <= 6} {
+    set master BUFx4_ASAP7_75t_L
+  } else {
+    set master BUFx6f_ASAP7_75t_L
+  }
+  set path [regsub {\.?[^.]*$} [$driver getName] {}]
+  set buffer_name [expr {$path eq "" ? "" : "$path."}]satiso_[incr isolation_count]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
+  set output [odb::dbNet_create $block eco_satiso_net_$isolation_count]
+  [$buffer findITerm A] connect $hang
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  dict set touched $hang 1
+  dict set touched $output 1
+  lappend cells $buffer
+  lappend new_cells $buffer
+  dict set new_cell_set $buffer 1
+  puts "isolation: $name ([format %.1f $slack] ps) hands [llength $loads] new loads to [$buffer getName] ($master) on [$hang getName] ([format %.1f $hang_slack] ps)"
+}
 
 # Clock: the nearest leaf buffer below the register's clock gate, or on the
 # free tree for the clock port

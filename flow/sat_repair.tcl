@@ -186,6 +186,12 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $set
     }
   }
 }
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    dict set new_insts $inst 1
+  }
+}
 set report [open $out/isolation_cells.txt w]
 puts $report "release nets on release paths within $setup_margin ps of a setup miss at SS: [dict size $crossed]"
 foreach net [dict keys $crossed] {
@@ -201,6 +207,30 @@ foreach net [dict keys $crossed] {
   if {$driver eq "NULL" || [llength $loads] == 0} {
     continue
   }
+  # The buffer hangs on the copy of the net, among the release's plain
+  # buffers below it, with the most setup slack at SS. On the root, the
+  # buffer of the output beat's advance slowed release 1.1's m_upd_tlast
+  # path from +12.4 to -2.7 ps (third ECO run), whose buffered copy of the
+  # same net feeds it.
+  set hang $net
+  set hang_slack [through_slack $driver]
+  foreach candidate [lrange [release_buffer_tree $net $new_insts] 1 end] {
+    set candidate_driver NULL
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set candidate_driver $iterm
+      }
+    }
+    if {$candidate_driver eq "NULL"} {
+      continue
+    }
+    set slack [through_slack $candidate_driver]
+    if {$slack > $hang_slack} {
+      set hang $candidate
+      set hang_slack $slack
+      set driver $candidate_driver
+    }
+  }
   # Sized to its loads: a BUFx2 took 65.6 ps at SS to drive the eight
   # new loads of the output beat's enable (second ECO run)
   if {[llength $loads] <= 2} {
@@ -213,8 +243,9 @@ foreach net [dict keys $crossed] {
   set name satbuf_[incr buffer_count]
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $hang
   [$buffer findITerm Y] connect $output
+  dict set ::touched $hang 1
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
@@ -224,7 +255,7 @@ foreach net [dict keys $crossed] {
   $buffer setPlacementStatus PLACED
   dict set new $name 1
   touch $buffer
-  puts $report "[$net getName]: [llength $loads] new loads behind $name ($master)"
+  puts $report "[$net getName]: [llength $loads] new loads behind $name ($master) on [$hang getName], [format %.1f $hang_slack] ps through its driver"
 }
 close $report
 

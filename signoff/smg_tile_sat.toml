@@ -67,7 +67,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 800
 
 [[goal]]
 figure = "cells_removed"
@@ -75,7 +75,7 @@ max = 80
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1500
 
 [[fault]]
 name = "sat_model_ties_up"
