@@ -110,7 +110,7 @@ floorplan. Its views come from the ECO's final database in
 ``build/smg_tile_sat/views/``, with the same files and names as those of
 release 1.1 listed above, and are read back in the same way.
 
-Scan chains of release 1.2 hold the 31 new flip-flops, each placed in a
+Scan chains of release 1.2 hold the 37 new flip-flops, each placed in a
 chain just ahead of the nearest flip-flop on its clock leaf, so the chains
 differ in length. The ECO's chain report
 (``build/smg_tile_sat/sat_patch/scan_chains.txt``) gives the order, length

@@ -500,8 +500,12 @@ where the release had the logic that it replaces. Every other new cell is
 placed at the centre of the pins that it connects to. A new input on a
 release net then takes the copy of that net, among the release's plain
 buffers below it, whose pins lie nearest to the cell, since the match
-names the net at the root of such a tree. The new cells are legalized
-with every cell of the release locked. A new cell joins the fence
+names the net at the root of such a tree. The new loads of a release net
+on which release 1.1 has less than 20 ps of setup slack at SS (timed on
+its final database and extraction) go behind a buffer that hangs on the
+buffered copy of that net with the most slack, so that the net keeps its
+pins and its wires. The new cells are legalized with every cell of the
+release locked. A new cell joins the fence
 that holds every cell of its unit. A new register is a scan flip-flop
 clocked from the nearest leaf buffer below its clock gate, and it enters
 its scan chain just ahead of the nearest flip-flop on the same leaf, whose
@@ -519,7 +523,7 @@ of 20 ps of setup margin are sized up, and an endpoint of new logic short
 of 5 ps of hold margin at any corner gets a delay cell.
 
 **Bounds.** The ECO's own sign-off holds the release's ports, pins, pin
-order, outline, placement and clock tree. The 31 new registers (new clock
+order, outline, placement and clock tree. The 37 new registers (new clock
 sinks) and the 80 swept gates are listed as exceptions, and added cells
 and fill placed again are no change of those items. Its goals on the figures of that comparison follow from the
 patch:
@@ -541,7 +545,9 @@ nets_rerouted    1,500  the 1,137 nets that the patch creates or connects to, th
                         moves to make room and for the routing retry's nets
 ===============  =====  ==========================================================
 
-In the second ECO run the patch added 369 cells and removed 80, and a probe
-of the frozen check before routing read 0 cells moved, 0 resized and 520
-nets rerouted (run record "Release 1.2, second ECO run"). The figures of a
-final ECO database have not yet been read.
+In the third ECO run the patch added 639 cells and removed 80, and the
+repair added 16 buffers. A sign-off run of the ECO's configuration on that
+development build's final database read cells_added 655, cells_removed
+80, cells_resized 0, cells_moved 0 and nets_rerouted 1,311 (run record
+"Release 1.2, third ECO run"). No final ECO database of a ``make
+signoff`` from a clean checkout has been read yet.

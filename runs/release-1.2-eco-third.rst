@@ -191,9 +191,117 @@ release net keeps its pins and its wires:
    ECO patch: 639 cells added (37 registers), 80 removed, 1141 nets to route
    new paths on placement estimates: m_upd_tdata[77] -7.2, [72] -5.7, [79] -5.1
 
-PATCH_C_RESULTS
+The route stage routed patch C at its first try (0 violations, 11 minutes
+of detailed routing). Before repair:
 
-Not run in this session: the ECO's views and own checks, and a ``make
-signoff`` from a clean checkout; a release 1.1 rebuild in a clean clone
-of e2990a0 was started and stopped at its routing stage once the
-equivalence failure was known.
+.. code-block:: text
+
+   slow setup WNS    -1.7 ps  TNS      -7.5 ps  hold WNS    24.6 ps  TNS       0.0 ps
+   fast setup WNS   211.8 ps  TNS       0.0 ps  hold WNS    11.6 ps  TNS       0.0 ps
+   release: u_lane.g_operator_product[2].u_product.product[4]_reg -1.7, product[3] -1.7
+   new paths: m_upd_tdata[77] +11.5, [78] +13.9
+
+The repair put the new loads of 15 release nets on release paths within
+20 ps of a miss behind buffers beside their drivers (one load on 12 of
+them, among them product 2's adder nets of the worst path), gave the 16
+new loads of ``net6044`` (over the slew limit) a buffer of their own,
+sized one new driver over the limit (``eco_81``, INVx1 to INVx2), found no
+new setup path to size and no hold endpoint, and routed 34 nets again at
+the first try:
+
+.. code-block:: text
+
+   slow setup WNS     3.0 ps  TNS       0.0 ps  hold WNS    24.6 ps  TNS       0.0 ps
+   fast setup WNS   232.0 ps  TNS       0.0 ps  hold WNS    11.6 ps  TNS       0.0 ps
+   release: current_entry[44] +3.0 (release +3.7), m_upd_tlast +3.9 (release +12.4),
+            g_update_entry[3] clock gate +5.1 (release +6.3), residual[18] +5.3 (release +18.2)
+   new paths: m_upd_tdata[77] +17.2, [75] +18.5, [78] +18.8
+   slew and capacitance: no pin over the limit
+
+The release's worst path, ``current_entry[44]``, has no new load on any of
+its nets. Its launch clock arrives 0.2 ps later, and ``place4167``'s net
+couples 0.49 fF to the new net ``eco_net_81`` that now runs beside it
+(+0.27 fF in all), 0.7 ps together. The block meets setup, but release
+1.1's margin has shrunk from +3.7 to +3.0 ps, which the ECO's own rule
+forbids.
+
+A sign-off run of the ECO's configuration on patch C's finish database,
+again outside the make flow with its own output folder, gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  slack        36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row smg_tile_sat:slack:setup/func/SS: remove the row
+   PASS  frozen       7 of 7 items passed
+   OPEN  drc          3 of 4 items passed
+         fail rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (17.78, 139.07) ...
+
+   setup (ps)  func SS +3.0, TT +155.2, FF +232.0;  shift SS +3,437.9
+   hold (ps)   func SS +24.8, TT +19.9, FF +11.6
+
+   PASS  rtl          7 of 7 items passed
+   PASS  goals        11 of 11 items passed
+         cells_added 655, cells_removed 80, cells_resized 0, cells_moved 0, nets_rerouted 1311
+   ERROR record       runs/signoff.csv has no row for smg_tile_sat
+   SIGNOFF FAIL smg_tile_sat (not signed off): 28 passed; failed: slack, record; open: drc;
+   not applicable: antenna, rebuilt, levels
+
+   figures: power_mw=110.01 wire_length_um=6.1379e+05 cell_area_um2=12246 setup_slack_ns=0.003034 hold_slack_ns=0.011577
+
+Release 1.1 (sign-off figures of its record, ``runs/signoff.csv``) against
+patch C on its development build (sign-off try above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Patch C
+   * - setup slack at SS (ps)
+     - +3.742
+     - +3.0
+   * - setup slack at TT / FF (ps)
+     - (not in the record)
+     - +155.2 / +232.0
+   * - hold slack at FF (ps)
+     - +12.063
+     - +11.6
+   * - slew and capacitance
+     - no pin over
+     - no pin over
+   * - cells added / removed / resized / moved
+     -
+     - 655 / 80 / 0 / 0
+   * - nets rerouted
+     -
+     - 1,311
+   * - wire length (um)
+     - 609,296
+     - 613,790
+   * - cell area (um2)
+     - 12,178.1
+     - 12,246
+   * - power (mW, sign-off's corner)
+     - 109.826
+     - 110.01
+
+The ECO's views and own checks (``make sat-views sat-checks``) then ran on
+the same build: the views read back; the reset check (246 cycles with
+every control output known), the scan shift through all 16 chains with
+11,350 flops, M4 spacing (0 edges under 40 nm), the targets and the
+floorplan checks passed, and the planted chain fault failed as it must.
+
+The pending row for setup is gone. Against release 1.1 at sign-off, setup
+at SS fell from +3.742 to +3.0 ps and hold at FF from +12.063 to +11.6 ps.
+
+Next: keep the new nets' wires off the release's nets (a spacing rule on
+the new nets, or the repair's routing of the new nets that couple to a
+release net on a path within the margin), and then one ``make signoff``
+from a clean checkout at one commit.
+
+Not run: a ``make signoff`` from a clean checkout; a rebuild in a clean
+clone of e2990a0 was started and stopped at release 1.1's routing stage
+once the equivalence failure was known. The sign-off runs above used the
+ECO's configuration on development builds of the checkout and are not
+release results.

@@ -442,6 +442,33 @@ bench's figures are in the second table.
      - 0 routing markers, 28 deck markers (tool row)
      - 12,178 (86,984 cells)
      - Release 1.2, second ECO run
+   * - third ECO run, patch A: private cones beside their registers, nearer buffered copies, residual test after a register (eight threads)
+     - ECO patch, route at the first try (0 violations), repair, finish; sign-off try: SIGNOFF FAIL (equiv and rtl on four product range flags, slack, record)
+     - -2.7 (release m_upd_tlast; +12.4 in the release); sign-off -0.7
+     - -2.7
+     - +24.7 (SS), +11.6 (FF)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 382 cells added, 80 removed
+     - Release 1.2, third ECO run
+   * - third ECO run, patch A repaired again with the buffer on the buffered copy with the most slack
+     - ECO repair, routing of the changed nets at the first try
+     - +2.7 (release current_entry[44] and m_upd_tlast)
+     - 0.0
+     - +24.7 (SS), +11.6 (FF)
+     - 0
+     - 0 routing markers
+     - 382 cells added, 80 removed
+     - Release 1.2, third ECO run
+   * - third ECO run, patch C: match proved with ABC, release nets under 20 ps kept free of new loads before routing
+     - ECO patch, route at the first try (0 violations), repair, finish; sign-off try: equiv passes, setup met, DRC tool row open
+     - +3.0 (release current_entry[44], +3.7 in the release); sign-off +3.0
+     - 0.0
+     - +24.6 (SS), +11.6 (FF); sign-off +11.6 (FF)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 639 cells added of the patch, 80 removed
+     - Release 1.2, third ECO run
 
 .. list-table::
    :header-rows: 1

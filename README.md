@@ -19,24 +19,36 @@ SRAM pin connections cross; the partial-sum SRAMs stand at the south-east,
 behind the coarse residual pins, and the update store along its pins north
 of them. The M8 and M9 straps over the whole block are its power pins.
 
-**Release 1.2 is not made yet, and its ECO does not meet timing.** It adds
-a count of clipped points to the status beat (bits 79:72) as a functional
-ECO on release 1.1's final database: the RTL, model and bench changes are
-patches in `eco/`, and the stages `sat-patch`, `sat-route` and
-`sat-repair` copy the new logic into that database without moving a
-release cell. Its function checks pass in CI (bench, 100% coverage, 29 of
-30 and 20 of 20 mutants). The ECO cones now end on release nets that carry
-the same values (a simulation match, which the sign-off equivalence check
-must prove), so the patch adds 369 cells and removes 80 instead of 3,283
-and 104. Routed at the first try and repaired (buffers between slowed
-release nets and their new loads), it read -45.6 ps at SS on the flow's
-own extraction, at `m_upd_tdata[79]` behind the new read select of bits
-79:72, and release 1.1's own worst path fell from +3.7 to -2.2 ps
-(`m_upd_tlast`, whose input net the new gates load), so the ECO breaks its
-own rule (run record "Release 1.2, second ECO run"; the setup row stands in
-`signoff/pending`). The finish, the ECO's sign-off, its views and its own
-checks have not run, and no `make signoff` has covered the ECO. Release
-1.1 below is still the hand-off.
+**Release 1.2 is not made yet: its ECO meets setup and hold at sign-off on
+a development build, but release 1.1's setup margin shrinks from +3.7 to
++3.0 ps, which the ECO's own rule forbids, and no `make signoff` from a
+clean checkout has covered it.** It adds a count of clipped points to the
+status beat (bits 79:72) as a functional ECO on release 1.1's final
+database: the RTL, model and bench changes are patches in `eco/`, and the
+stages `sat-patch`, `sat-route` and `sat-repair` copy the new logic into
+that database without moving or resizing a release cell. Its function
+checks pass in CI (bench, 100% coverage, mutants). The ECO cones end on
+release nets that carry the same values, found by simulating both netlists
+and now proved pair by pair with ABC's `cec`: a sign-off try had failed
+equivalence on four product range flags that the simulation alone had
+matched, and the proof took 54 of 271 such pairs out of the match. The
+patch adds 639 cells (37 registers) and removes 80. In the third ECO run
+(run record "Release 1.2, third ECO run"), a sign-off run of
+`signoff/smg_tile_sat.toml` on that build, outside `make signoff`, passed
+equivalence, frozen (no release cell moved), LVS, gate simulation, power,
+IR drop and the rest, left the DRC `tool:` row open with release 1.1's 28
+markers, and read setup +3.0 ps at SS (release 1.1: +3.742) and hold
++11.6 ps at FF (+12.063). Its verdict line was `SIGNOFF FAIL smg_tile_sat
+(not signed off): 28 passed; failed: slack, record; open: drc`: the slack
+row failed only because its pending row for setup had nothing left under
+it (the row is now removed), and the record check because
+`runs/signoff.csv` has no row for the ECO until a run with `--record`
+writes one. The 0.7 ps come from a new wire
+beside a net of release 1.1's worst path (0.49 fF of coupling) and a
+launch clock 0.2 ps later. The ECO's views and own checks have run once on
+that build: the views read back, and the reset check, the scan shift
+through all 16 chains (11,350 flops), M4 spacing, targets and floorplan
+passed, each planted fault failing. Release 1.1 below is still the hand-off.
 
 **Release 1.1 is made, and it is not signed off.** `make signoff` at ten
 threads from a clean checkout of 59fb620 ran uninterrupted to GDS, views and
@@ -131,7 +143,8 @@ and the bench runs of the frozen RTL:
 
 ## Use
 
-The tools are those installed on the machine: Yosys with `read_slang`,
+The tools are those installed on the machine: Yosys with `read_slang`
+(and its ABC, `yosys-abc`, which proves the ECO's match),
 OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with numpy (for the ECO stages) and pytest
 (`python3 -m pip install pytest`, as `.ci/run` does; `signoff`'s faults
 check runs the model tests with it), and the
@@ -151,7 +164,7 @@ check below. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make m4-spacing` | M4 horizontal spacing over the whole final GDS, in place of `signoff`'s M4.S.2 (`make m4-spacing-fault` plants two wires 24 nm apart, where it must fail) |
 | `make views` | the hand-off views in `build/smg_tile/views/` (GDS, abstract, Liberty, SPEF and SDC at SS, TT and FF, netlists) and their read-back |
 | `make eco-sources` | release 1.2's sources: a copy of `rtl/`, `tb/`, `model/` and the test benches under `build/smg_tile_sat/src/` with the patches of `eco/` applied |
-| `make sat-finish` | release 1.2's ECO on release 1.1's final database: synthesis of the patched RTL, the changed registers' cones, ended on release nets of equal values by a simulation of both netlists (`flow/sat_match.py`, which needs Python's numpy), copied in and placed (`sat-patch`), incremental routing (`sat-route`), repair of the new logic alone, with buffers between slowed release nets and their new loads (`sat-repair`) and the finish stage, into `build/smg_tile_sat/` |
+| `make sat-finish` | release 1.2's ECO on release 1.1's final database: synthesis of the patched RTL, the changed registers' cones, ended on release nets of equal values found by a simulation of both netlists (`flow/sat_match.py`, which needs Python's numpy) and proved pair by pair with ABC's `cec` (`flow/sat_prove.py`, `yosys-abc`), copied in and placed, new loads of release nets with under 20 ps of release slack behind a buffer (`sat-patch`), incremental routing (`sat-route`), repair of the new logic alone, with buffers between slowed release nets and their new loads (`sat-repair`) and the finish stage, into `build/smg_tile_sat/` |
 | `make sat-views`, `make sat-checks` | the views of release 1.2 and our own checks on its database and patched RTL |
 | `make signoff` | every stage from a clean checkout to GDS for release 1.1 and then release 1.2's ECO, the whole `signoff` run of both configurations in both modes beside the views and our own checks; 1 h 36 min on ten threads for release 1.1 alone in the sixth release 1.1 run, outside CI |
 
@@ -172,7 +185,7 @@ ten threads on another machine.
 |---|---|---|---|
 | 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
 | 1.1 | 59fb620 (record tagged) | `v1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (sixth release 1.1 run) |
-| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; the routed and repaired ECO misses setup (-45.6 ps at SS on the flow's extraction, second ECO run); no complete `make signoff` run yet |
+| 1.2 | not made | | ECO stages and sign-off configuration `signoff/smg_tile_sat.toml` in place; on a development build the ECO meets setup (+3.0 ps at SS) and hold at sign-off with the DRC `tool:` row open, but release 1.1's margin of +3.7 ps shrinks (third ECO run); no `make signoff` from a clean checkout yet |
 
 ## Layout of the repository
 
