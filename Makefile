@@ -17,7 +17,7 @@ export BUILD_DIR := $(abspath $(BUILD))
 export RTL_FILES := $(abspath $(RTL))
 export THREADS
 
-.PHONY: eco-sources sat-function sat-checks sat-synth sat-patch sat-route sat-repair sat-finish sat-views synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
+.PHONY: status-sources status-function status-checks status-m4-fault status-synth status-patch status-route status-finish status-views synth floorplan pdn place cts route eco hold hold2 finish views views-fault signoff ci-flow check-floorplan check-floorplan-fault m4-spacing m4-spacing-fault clean FORCE
 
 synth: $(BUILD)/synth/smg_tile.v
 floorplan: $(BUILD)/floorplan/smg_tile.odb
@@ -165,116 +165,98 @@ scan-sim: $(BUILD)/finish/smg_tile.odb
 scan-sim-fault: $(BUILD)/finish/smg_tile.odb
 	BUILD=$(BUILD) scripts/scan_shift_fault.sh
 
-# M4 horizontal spacing over the whole GDS, in place of signoff's M4.S.2,
-# which also counts the SRAM abstracts' own pins and stripes; and once on a
-# copy with two wires 24 nm apart, where it must fail
+# M4 horizontal spacing over the whole GDS, wires and pins, in place of
+# signoff's M4.S.2, which also counts pairs inside the SRAM abstracts; and
+# once on a copy with two wires 24 nm apart and once on a copy with a wire
+# 24 nm from a pin, where it must fail
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+define m4_fault
+	@mkdir -p $(2)
+	@for kind in wires pin; do \
+	  $(PYTHON) tests/faults/plant_m4_spacing.py $(1) $(2)/m4_spacing_$$kind.gds $$kind || exit 1; \
+	  if $(PYTHON) scripts/check_m4_spacing.py $(2)/m4_spacing_$$kind.gds > $(2)/m4_spacing_$$kind.log; then \
+	    echo "M4 spacing check passed a planted fault ($$kind)"; exit 1; \
+	  else grep -h "M4 SPACING FAIL" $(2)/m4_spacing_$$kind.log; fi; \
+	done
+endef
 
 m4-spacing: $(BUILD)/finish/smg_tile.gds
 	$(PYTHON) scripts/check_m4_spacing.py $<
 
 m4-spacing-fault: $(BUILD)/finish/smg_tile.gds
-	@mkdir -p $(BUILD)/fault
-	$(PYTHON) tests/faults/plant_m4_spacing.py $< $(BUILD)/fault/m4_spacing.gds
-	@if $(PYTHON) scripts/check_m4_spacing.py $(BUILD)/fault/m4_spacing.gds > $(BUILD)/fault/m4_spacing.log; then \
-	  echo "M4 spacing check passed two wires 24 nm apart"; exit 1; \
-	else grep -h "M4 SPACING FAIL" $(BUILD)/fault/m4_spacing.log; fi
+	$(call m4_fault,$<,$(BUILD)/fault)
 
-# Release 1.2: the saturation count as a functional ECO on release 1.1's
-# final database. The patches in eco/ are applied to a copy of the sources.
-SAT_BUILD ?= build/smg_tile_sat
-SAT_SRC := $(SAT_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/xcheck/*.sv tests/scan/*.sv))
+# Release 1.1.1: the status beat's mend and the wiring repair beside pins,
+# as an ECO on release 1.1's final database. The patches in eco/status/
+# are applied to a copy of the sources.
+STATUS_BUILD ?= build/smg_tile_status
+STATUS_SRC := $(STATUS_BUILD)/src
+STATUS_PATCHES := $(sort $(wildcard eco/status/*.patch))
+STATUS_INPUTS := $(sort $(wildcard rtl/*.sv tb/*.sv tests/xcheck/*.sv tests/scan/*.sv))
 
-eco-sources: $(SAT_SRC)/ready
+status-sources: $(STATUS_SRC)/ready
 
-$(SAT_SRC)/key: $(ECO_PATCHES) $(ECO_INPUTS) FORCE
+$(STATUS_SRC)/key: $(STATUS_PATCHES) $(STATUS_INPUTS) FORCE
 	$(key)
-$(SAT_SRC)/ready: $(SAT_SRC)/key
-	rm -rf $(SAT_SRC)/rtl $(SAT_SRC)/tb $(SAT_SRC)/model $(SAT_SRC)/tests
-	mkdir -p $(SAT_SRC)/tests
-	cp -r rtl tb model $(SAT_SRC)/
-	cp -r tests/xcheck tests/scan $(SAT_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(SAT_SRC) < $$patch || exit 1; done
+$(STATUS_SRC)/ready: $(STATUS_SRC)/key
+	rm -rf $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/tests
+	mkdir -p $(STATUS_SRC)/tests
+	cp -r rtl tb $(STATUS_SRC)/
+	cp -r tests/xcheck tests/scan $(STATUS_SRC)/tests/
+	for patch in $(STATUS_PATCHES); do patch -p1 -s -d $(STATUS_SRC) < $$patch || exit 1; done
 	touch $@
 
-SAT_RTL := $(addprefix $(SAT_SRC)/,$(RTL))
-$(SAT_RTL): $(SAT_SRC)/ready ;
-$(BUILD)/cts/scan_chains.txt: $(BUILD)/cts/smg_tile.odb ;
+STATUS_RTL := $(addprefix $(STATUS_SRC)/,$(RTL))
+$(STATUS_RTL): $(STATUS_SRC)/ready ;
 
 # The ECO stages run at eight threads whatever THREADS the release takes,
-# since detailed routing repeats exactly only at one thread count, and the
-# first ECO run found its routing retries at eight
-SAT_THREADS := 8
-SAT_ENV = BUILD_DIR=$(abspath $(SAT_BUILD)) THREADS=$(SAT_THREADS)
-SAT_OPENROAD := openroad -no_init -no_splash -threads $(SAT_THREADS) -exit
+# since detailed routing repeats exactly only at one thread count
+STATUS_THREADS := 8
+STATUS_ENV = BUILD_DIR=$(abspath $(STATUS_BUILD)) THREADS=$(STATUS_THREADS)
+STATUS_OPENROAD := openroad -no_init -no_splash -threads $(STATUS_THREADS) -exit
 
-sat-synth: $(SAT_BUILD)/synth/smg_tile.v
-sat-patch: $(SAT_BUILD)/sat_patch/smg_tile.odb
-sat-route: $(SAT_BUILD)/sat_route/smg_tile.odb
-sat-repair: $(SAT_BUILD)/sat_repair/smg_tile.odb
-sat-finish: $(SAT_BUILD)/finish/smg_tile.odb
-sat-views: $(SAT_BUILD)/views/readback.txt
+status-synth: $(STATUS_BUILD)/synth/smg_tile.v
+status-patch: $(STATUS_BUILD)/status_patch/smg_tile.odb
+status-route: $(STATUS_BUILD)/status_route/smg_tile.odb
+status-finish: $(STATUS_BUILD)/finish/smg_tile.odb
+status-views: $(STATUS_BUILD)/views/readback.txt
 
-$(SAT_BUILD)/synth/key: flow/synth.tcl $(SETTINGS) $(SAT_RTL) FORCE
+# The patched RTL's own netlist, which the equivalence check compares
+# with the ECO's database
+$(STATUS_BUILD)/synth/key: flow/synth.tcl $(SETTINGS) $(STATUS_RTL) FORCE
 	$(key)
-$(SAT_BUILD)/synth/smg_tile.v: $(SAT_BUILD)/synth/key
-	$(SAT_ENV) RTL_FILES="$(abspath $(SAT_RTL))" $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log
+$(STATUS_BUILD)/synth/smg_tile.v: $(STATUS_BUILD)/synth/key
+	$(STATUS_ENV) RTL_FILES="$(abspath $(STATUS_RTL))" $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log
 
-# Cell functions for the functional match of nets, from the slow corner's
-# Liberty of both threshold voltages that synthesis maps to
-LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-MATCH_LIBERTY = $(wildcard $(foreach vt,L SL,$(foreach kind,AO INVBUF OA SIMPLE,$(LIBERTY_DIR)/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_2*.lib.gz) $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib))
-
-# The patch starts from release 1.1's final database, its synthesized
-# netlist and its scan chains
-$(SAT_BUILD)/sat_patch/key: flow/sat_match.py flow/sat_prove.py flow/sat_cones.tcl flow/sat_slack.tcl flow/sat_patch.tcl flow/sat_common.tcl flow/scan.tcl flow/stubs.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) \
-    $(SAT_BUILD)/synth/smg_tile.v $(BUILD)/synth/smg_tile.v $(BUILD)/finish/smg_tile.odb $(BUILD)/finish/smg_tile.spef $(BUILD)/cts/scan_chains.txt FORCE
+$(STATUS_BUILD)/status_patch/key: flow/status_patch.tcl flow/eco_common.tcl flow/stubs.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(BUILD)/finish/smg_tile.odb $(BUILD)/finish/smg_tile.spef FORCE
 	$(key)
-$(SAT_BUILD)/sat_patch/smg_tile.odb: $(SAT_BUILD)/sat_patch/key
-	python3 flow/sat_match.py $(BUILD)/synth/smg_tile.v $(SAT_BUILD)/synth/smg_tile.v $(@D)/match.txt $(MATCH_LIBERTY) > $(@D)/match.log
-	rm -f $(@D)/refuted.txt $(@D)/prove.log
-	for round in 1 2 3 4 5 6 7 8; do \
-	  $(SAT_ENV) SAT_MATCH=$(abspath $(@D)/match.txt) SAT_NETLIST=$(abspath $(SAT_BUILD)/synth/smg_tile.v) RELEASE_NETLIST=$(abspath $(BUILD)/synth/smg_tile.v) \
-	    $(SAT_OPENROAD) flow/sat_cones.tcl > $(@D)/cones.log || exit 1; \
-	  echo "round $$round" >> $(@D)/prove.log; \
-	  THREADS=$(SAT_THREADS) python3 flow/sat_prove.py $(BUILD)/synth/smg_tile.v $(SAT_BUILD)/synth/smg_tile.v $(@D)/cones.tcl $(@D)/match.txt \
-	    $(@D)/refuted.txt $(@D)/prove $(MATCH_LIBERTY) >> $(@D)/prove.log; status=$$?; \
-	  if [ $$status = 0 ]; then break; fi; \
-	  if [ $$status != 3 ] || [ $$round = 8 ]; then echo "ECO match: proof did not settle, see $(@D)/prove.log"; exit 1; fi; \
-	done
-	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_SPEF=$(abspath $(BUILD)/finish/smg_tile.spef) \
-	  $(SAT_OPENROAD) flow/sat_slack.tcl > $(@D)/slack.log
-	$(SAT_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_CHAINS=$(abspath $(BUILD)/cts/scan_chains.txt) \
-	  RELEASE_SLACK=$(abspath $(@D)/release_slack.txt) $(SAT_OPENROAD) flow/sat_patch.tcl > $(@D)/patch.log
+$(STATUS_BUILD)/status_patch/smg_tile.odb: $(STATUS_BUILD)/status_patch/key
+	$(STATUS_ENV) RELEASE_ODB=$(abspath $(BUILD)/finish/smg_tile.odb) RELEASE_SPEF=$(abspath $(BUILD)/finish/smg_tile.spef) \
+	  $(STATUS_OPENROAD) flow/status_patch.tcl > $(@D)/patch.log
 
-$(SAT_BUILD)/sat_route/key: flow/sat_route.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_patch/smg_tile.odb FORCE
+$(STATUS_BUILD)/status_route/key: flow/status_route.tcl flow/eco_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(STATUS_BUILD)/status_patch/smg_tile.odb FORCE
 	$(key)
-$(SAT_BUILD)/sat_route/smg_tile.odb: $(SAT_BUILD)/sat_route/key
-	$(SAT_ENV) $(SAT_OPENROAD) flow/sat_route.tcl > $(@D)/route.log
+$(STATUS_BUILD)/status_route/smg_tile.odb: $(STATUS_BUILD)/status_route/key
+	$(STATUS_ENV) $(STATUS_OPENROAD) flow/status_route.tcl > $(@D)/route.log
 
-$(SAT_BUILD)/sat_repair/key: flow/sat_repair.tcl flow/scan.tcl flow/sat_common.tcl flow/retry.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_route/smg_tile.odb FORCE
+$(STATUS_BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(STATUS_BUILD)/status_route/smg_tile.odb FORCE
 	$(key)
-$(SAT_BUILD)/sat_repair/smg_tile.odb: $(SAT_BUILD)/sat_repair/key
-	$(SAT_ENV) $(SAT_OPENROAD) flow/sat_repair.tcl > $(@D)/repair.log
+$(STATUS_BUILD)/finish/smg_tile.odb: $(STATUS_BUILD)/finish/key
+	$(STATUS_ENV) FINISH_INPUT=status_route $(STATUS_OPENROAD) flow/finish.tcl > $(@D)/finish.log
+$(STATUS_BUILD)/finish/smg_tile.gds: $(STATUS_BUILD)/finish/smg_tile.odb
 
-$(SAT_BUILD)/finish/key: flow/finish.tcl flow/stubs.tcl flow/gds.py flow/routed_image.tcl flow/reports.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/sat_repair/smg_tile.odb FORCE
+$(STATUS_BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(STATUS_BUILD)/finish/smg_tile.odb $(STATUS_BUILD)/finish/smg_tile.gds FORCE
 	$(key)
-$(SAT_BUILD)/finish/smg_tile.odb: $(SAT_BUILD)/finish/key
-	$(SAT_ENV) FINISH_INPUT=sat_repair $(SAT_OPENROAD) flow/finish.tcl > $(@D)/finish.log
-$(SAT_BUILD)/finish/smg_tile.gds: $(SAT_BUILD)/finish/smg_tile.odb
-
-$(SAT_BUILD)/views/key: flow/views.tcl flow/views_check.tcl $(SETTINGS) $(SDC) $(SAT_BUILD)/finish/smg_tile.odb $(SAT_BUILD)/finish/smg_tile.gds FORCE
-	$(key)
-$(SAT_BUILD)/views/readback.txt: $(SAT_BUILD)/views/key
-	$(SAT_ENV) $(SAT_OPENROAD) flow/views.tcl > $(@D)/views.log
-	$(SAT_ENV) $(SAT_OPENROAD) flow/views_check.tcl > $(@D)/check.log
+$(STATUS_BUILD)/views/readback.txt: $(STATUS_BUILD)/views/key
+	$(STATUS_ENV) $(STATUS_OPENROAD) flow/views.tcl > $(@D)/views.log
+	$(STATUS_ENV) $(STATUS_OPENROAD) flow/views_check.tcl > $(@D)/check.log
 
 # The test command of every landing
 SIGNOFF_CONFIG := signoff/smg_tile.toml
+STATUS_CONFIG := signoff/smg_tile_status.toml
 
-ci: model-test xcheck function ci-flow early sat-function
+ci: model-test xcheck function ci-flow early status-function
 	$(MAKE) check-floorplan check-floorplan-fault CHECKED=$(BUILD)/ci/smg_tile.odb
 
 model-test:
@@ -286,55 +268,57 @@ xcheck:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
-# Release 1.2's model, reset check and function checks on the patched sources
-sat-function: $(SAT_SRC)/ready
-	python3 -m pytest -q $(SAT_SRC)/model
-	BUILD=$(SAT_BUILD) DESIGN=eco/smg_tile_sat.json BENCH_DIR=$(SAT_SRC)/tests/xcheck scripts/xcheck.sh
-	signoff run $(SAT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SAT_BUILD)/signoff-function
+# Release 1.1.1's reset check and function checks on the patched sources
+status-function: $(STATUS_SRC)/ready
+	BUILD=$(STATUS_BUILD) DESIGN=eco/smg_tile_status.json BENCH_DIR=$(STATUS_SRC)/tests/xcheck scripts/xcheck.sh
+	signoff run $(STATUS_CONFIG) --only lock,design,bench,coverage,mutants --out $(STATUS_BUILD)/signoff-function
 
 early: $(BUILD)/ci/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ci/smg_tile.odb --out $(BUILD)/signoff-early
 
-# Our own checks on release 1.2's database, patched RTL and chains
-SAT_CHECK_ENV = BUILD=$(SAT_BUILD) CHAINS=$(abspath $(SAT_BUILD)/sat_patch/scan_chains.txt)
+# Our own checks on release 1.1.1's database and patched RTL. The ECO adds
+# no flip-flop, so the release's chains hold.
+STATUS_CHECK_ENV = BUILD=$(STATUS_BUILD) CHAINS=$(abspath $(BUILD)/cts/scan_chains.txt)
 
-sat-checks: $(SAT_BUILD)/finish/smg_tile.odb $(SAT_SRC)/ready
+status-checks: $(STATUS_BUILD)/finish/smg_tile.odb $(STATUS_SRC)/ready
 	status=0; \
-	BUILD=$(SAT_BUILD) DESIGN=eco/smg_tile_sat.json BENCH_DIR=$(SAT_SRC)/tests/xcheck scripts/xcheck.sh || status=1; \
-	$(SAT_CHECK_ENV) scripts/scan_shift.sh || status=1; \
-	$(SAT_CHECK_ENV) scripts/scan_shift_fault.sh || status=1; \
-	$(PYTHON) scripts/check_m4_spacing.py $(SAT_BUILD)/finish/smg_tile.gds || status=1; \
-	CHECK_ODB=$(SAT_BUILD)/finish/smg_tile.odb $(OPENROAD) scripts/check_targets.tcl || status=1; \
-	CHECK_ODB=$(SAT_BUILD)/finish/smg_tile.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	BUILD=$(STATUS_BUILD) DESIGN=eco/smg_tile_status.json BENCH_DIR=$(STATUS_SRC)/tests/xcheck scripts/xcheck.sh || status=1; \
+	$(STATUS_CHECK_ENV) scripts/scan_shift.sh || status=1; \
+	$(STATUS_CHECK_ENV) scripts/scan_shift_fault.sh || status=1; \
+	$(PYTHON) scripts/check_m4_spacing.py $(STATUS_BUILD)/finish/smg_tile.gds || status=1; \
+	$(MAKE) status-m4-fault || status=1; \
+	CHECK_ODB=$(STATUS_BUILD)/finish/smg_tile.odb $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	CHECK_ODB=$(STATUS_BUILD)/finish/smg_tile.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
+status-m4-fault: $(STATUS_BUILD)/finish/smg_tile.gds
+	$(call m4_fault,$<,$(STATUS_BUILD)/fault)
+
 # Every stage from a clean checkout to GDS, release 1.1 and then the ECO of
-# release 1.2 on its database, the whole sign-off of both in both modes,
+# release 1.1.1 on its database, the whole sign-off of both in both modes,
 # the hand-off views, and our own checks. Not part of CI: it takes hours.
 # Each sign-off run goes on beside the views and our own checks, and every
-# one of them runs even when another fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv in the same run, after a change that moves the main
-# figures.
-SAT_CONFIG := signoff/smg_tile_sat.toml
-
+# one of them runs even when another fails. SIGNOFF_FLAGS=--record and
+# STATUS_SIGNOFF_FLAGS=--record renew runs/signoff.csv in the same run,
+# after a change that moves the main figures.
 signoff: $(BUILD)/finish/smg_tile.odb
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/signoff.log 2>&1 & run=$$!; \
-	mkdir -p $(SAT_BUILD); \
-	$(MAKE) sat-finish > $(SAT_BUILD)/stages.log 2>&1 & stages=$$!; \
+	mkdir -p $(STATUS_BUILD); \
+	$(MAKE) status-finish status-synth > $(STATUS_BUILD)/stages.log 2>&1 & stages=$$!; \
 	status=0; \
 	$(MAKE) views views-fault || status=1; \
 	$(MAKE) xcheck scan-sim scan-sim-fault m4-spacing m4-spacing-fault || status=1; \
 	$(MAKE) check-targets check-targets-fault check-floorplan check-floorplan-fault CHECKED=$(BUILD)/finish/smg_tile.odb || status=1; \
-	wait $$stages || { status=1; echo "ECO stages failed: see $(SAT_BUILD)/stages.log"; }; \
-	signoff run $(SAT_CONFIG) $(SAT_SIGNOFF_FLAGS) --out $(SAT_BUILD)/signoff > $(SAT_BUILD)/signoff.log 2>&1 & sat_run=$$!; \
-	$(MAKE) sat-views sat-checks || status=1; \
+	wait $$stages || { status=1; echo "ECO stages failed: see $(STATUS_BUILD)/stages.log"; }; \
+	signoff run $(STATUS_CONFIG) $(STATUS_SIGNOFF_FLAGS) --out $(STATUS_BUILD)/signoff > $(STATUS_BUILD)/signoff.log 2>&1 & status_run=$$!; \
+	$(MAKE) status-views status-checks || status=1; \
 	wait $$run; \
-	wait $$sat_run; \
+	wait $$status_run; \
 	tail -1 $(BUILD)/signoff.log; \
-	tail -1 $(SAT_BUILD)/signoff.log; \
+	tail -1 $(STATUS_BUILD)/signoff.log; \
 	if [ $$status != 0 ]; then echo "an own check failed"; exit 1; fi; \
 	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(BUILD)/signoff.log) && \
-	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(SAT_BUILD)/signoff.log)
+	grep -q -E '^SIGNOFF (PASS|OPEN)' <(tail -1 $(STATUS_BUILD)/signoff.log)
 
 clean:
 	rm -rf $(BUILD)

@@ -156,10 +156,11 @@ machine, which gave the same figures.
        cycles and then random, stalls inside plane D-2 included.
    * - 13
      - medium
-     - The bench's gapped run, with a 5% chance of a gap of up to 16 cycles
-       after each record beat (the stream still averages 0.70 beats a cycle,
-       above the 0.5 that the lane needs), gives 645 updates per thousand
-       cycles over a 16-plane brick. Once the stream is 1.5 planes ahead,
+     - The bench's gapped run, with a 5% chance after each record beat of a
+       gap of 1 to 16 cycles, each length equally likely (the stream still
+       averages 0.70 beats a cycle, above the 0.5 that the lane needs), runs
+       a 16-plane brick below 700 updates per thousand cycles (figures in the
+       specification, section Plane buffers). Once the stream is 1.5 planes ahead,
        the next plane fills the buffer that the z-1 bank is still loading,
        whose rows are released at the lane's own rate, and loads take half
        of that buffer's cycles. The fill can then never regain the lead that
@@ -210,12 +211,14 @@ machine, which gave the same figures.
    * - 17
      - medium
      - With 6-plane bricks back to back and the input valid on every cycle,
-       the lane waits about 180 to 210 cycles at each brick change. Writes
+       the lane waits at each brick change for the next brick's first planes
+       (figures in the specification, section Throughput and latency). Writes
        get only the cycles that row loads leave, so the stream's lead of one
        and a half planes takes several planes to build.
      - None yet. The throughput target is met on 64-plane bricks (703), and
        the bubble is stated in the specification. Open.
-     - A probe of the bench with short bricks; no committed run holds it.
+     - A probe of the bench with short bricks (run record "Feeder gap and
+       short brick probes"); no bench run holds it.
    * - 18
      - high
      - The plane stream's skid registers sit at both ends of the SRAM block,

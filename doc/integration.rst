@@ -364,15 +364,18 @@ depend on how the top feeds ``s_plane``:
 =====  ========  ========================================================================
 Row    Severity  Limit
 =====  ========  ========================================================================
-13     medium    With a 5% chance of a gap of up to 16 cycles after each record beat (the
-                 stream still averages 0.70 beats a cycle, above the 0.5 the lane needs),
-                 a 16-plane brick runs at 645 updates per thousand cycles. Once the stream
-                 is 1.5 planes ahead it fills behind the z-1 bank's loads, so a gap's
-                 lead is never won back within the brick.
-17     medium    With 6-plane bricks back to back and the input valid on every cycle, the
-                 lane waits about 180 to 210 cycles at each brick change. Writes get only
-                 the cycles that row loads leave, and the stream's lead of one and a half
-                 planes takes several planes to build.
+13     medium    With a 5% chance after each record beat of a gap of 1 to 16 cycles, each
+                 length equally likely (the stream still averages 0.70 beats a cycle,
+                 above the 0.5 the lane needs), a 16-plane brick runs below 700 updates
+                 per thousand cycles (figures in the specification, section Plane
+                 buffers). Once the stream is 1.5 planes ahead it fills behind the z-1
+                 bank's loads, so a gap's lead is never won back within the brick.
+17     medium    With 6-plane bricks back to back, the input valid on every cycle and
+                 ``m_upd_tready`` high, the lane waits about 180 cycles at each brick
+                 change, so the last update beat of one brick and the first of the next
+                 are about 216 cycles apart instead of 36. Writes get only the cycles that
+                 row loads leave, and the stream's lead of one and a half planes takes
+                 several planes to build.
 =====  ========  ========================================================================
 
 The throughput target of 0.70 updates a cycle is met with back-to-back

@@ -186,13 +186,15 @@ every beat of ``s_dir`` taken before the request's own transfer.
 =========  =================================================================
 Bits       Field
 =========  =================================================================
-15:0       complete plane records received since reset, modulo 65536
+15:0       complete planes received since reset, one for every 128 record
+           beats, modulo 65536
 23:16      bad tags since reset, saturating at 255
 31:24      rejected configuration packets since reset, saturating at 255
 39:32      plane framing errors since reset, saturating at 255
 47:40      direction framing errors since reset, saturating at 255
-55:48      depth of the configuration last taken (a packet is taken when it
-           is transferred on ``s_plane``, also while it waits for the queue)
+55:48      depth of the configuration last taken (a packet that is not
+           rejected is taken when it is transferred on ``s_plane``, also
+           while it waits for the queue)
 56         operator of the configuration last taken
 57         pass of the configuration last taken
 63:58      zero
@@ -219,8 +221,11 @@ whose update beats follow the status beat.
 
 In a smoothing brick the ports show exactly which points are covered. With
 the request transferred at edge ``R`` and a direction beat transferred at
-edge ``E``, the first point of the beat's pair is covered when ``E <= R - 11``
-and the second point when ``E <= R - 12``, since the lane never stalls. In a
+edge ``E``, the first point of the beat's pair is covered when ``E <= R - 11``.
+The second point is covered when ``E <= R - 12`` unless it waited for room
+in the update FIFO, which only ``m_upd`` back-pressure causes. Such a point
+is covered if its update beat goes ahead of the status beat, and never when
+``E > R - 12``. In a
 restriction brick a point leaves the lane six cycles after it starts, and
 when it starts depends on the plane buffers, so the ports bound the count
 only: every point of the brick up to the point that completes a coarse beat
@@ -297,12 +302,13 @@ before the lane reaches their bricks          marked with its brick. A packet wh
                                               while the lane still needs them, because the
                                               older entry's planes are all ahead of the
                                               waiting packet.
-A status request arrives during a pass        The status beat goes out on ``m_upd`` ahead of
-                                              every update beat that has not yet reached the
-                                              port. Its place among update beats is
-                                              otherwise free. ``s_plane_tready`` stays low
-                                              from the request's transfer until the status
-                                              beat has been sent.
+A status request arrives during a pass        With the request transferred at edge ``R``,
+                                              the status beat goes out ahead of every
+                                              update beat that is first driven on
+                                              ``m_upd`` at edge ``R+2`` or later.
+                                              ``s_plane_tready`` stays low from the
+                                              request's transfer until the status beat has
+                                              been sent.
 ``m_upd_tready`` is low                       Updates wait in the update FIFO. When the
                                               FIFO and the lane are full the tile stops
                                               starting points, and then stops taking
@@ -319,3 +325,5 @@ Plane records are late or gapped              The lane waits at the first point 
 Reset in mid-traffic                          As in section Reset. Streams restart at a brick
                                               start afterwards.
 ============================================  ==============================================
+
+Outside reset, ``s_plane_tready`` is low only in these cases.

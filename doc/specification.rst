@@ -124,8 +124,10 @@ of the lane and absorb gaps of the feeder. When a write and a load meet on
 one buffer, the load is served first. Once the stream is that far ahead it
 fills behind the z-1 bank's loads, which release rows at the lane's own
 rate, so a gap spends lead that is not won back until the next brick. With
-a 5% chance of a gap of up to 16 cycles after each beat, a 16-plane brick
-runs at 645 updates per thousand cycles (bench, gapped run).
+a 5% chance after each beat of a gap of 1 to 16 cycles, each length equally
+likely, a 16-plane brick runs at about 640 updates per thousand cycles
+(single bricks 605 to 665; run record "Feeder gap and short brick
+probes").
 
 **Lane.** At point ``x`` each of the nine read ports returns the entry that
 holds ``x+1``, entry ``ceil(x/2)``. The lane keeps the last two distinct
@@ -266,9 +268,11 @@ bubble is 16 cycles. The fill of the next brick runs behind the old one's
 loads and adds nothing once the stream has built its lead of about one and a
 half planes. That lead is built from the cycles that row loads leave free, so
 it takes several planes after a brick start. Short bricks never reach it: with
-6-plane bricks back to back and the input valid on every cycle, the lane
-waits about 180 to 210 cycles at each brick change for the next brick's first
-planes (a probe of the bench, not one of its runs; design review, row 17).
+6-plane bricks back to back, the input valid on every cycle and
+``m_upd_tready`` high, the lane waits about 180 cycles at each brick change,
+so the last update beat of one brick and the first of the next are about
+216 cycles apart instead of 36 (run record "Feeder gap and short brick
+probes"; design review, row 17).
 
 The throughput figure counts from the first update beat to the last of two
 back-to-back bricks of 64 planes: 22,320 updates in 31,740 cycles, or 703
@@ -283,9 +287,12 @@ lane 11 cycles later, the pair is written to the update FIFO in the next
 cycle, and the FIFO head reaches the output register one cycle after that.
 The update beat's transfer is therefore 14 cycles after the direction
 beat's, against the limit of 15, when ``m_upd_tready`` is high. A status
-beat that goes out between two update beats delays the next update by one
-cycle, so a status request during a smoothing brick can make that latency
-16 cycles.
+beat takes one slot of ``m_upd``: it enters the output register two edges
+after the request's transfer, and an update beat due in that slot follows
+one cycle later, so a status request during a smoothing brick can make that
+latency 15 cycles. Update beats come at most one every two cycles, so the
+next one is not delayed (release 1.1.1; section "Release 1.1.1: the status
+beat's slot").
 
 Floorplan
 ---------
@@ -401,13 +408,62 @@ entry's clock gate) 6.1 ps (design review, row 21). The SRAMs' clock-to-output i
 with the 10% derate that a typical-only view gets, and their read data are
 registered before any logic.
 
+Release 1.1.1: the status beat's slot
+-------------------------------------
+
+Release 1.1.1 is release 1.1 with one change to the output unit: the update
+loads of ``m_upd``'s output register are held back by ``status_valid``, from
+the edge at which the status beat is ready, instead of by ``status_wait``,
+from the edge that takes the request. Release 1.1 held them one edge early,
+so the port lost a slot besides the status beat's own (section Throughput
+and latency). The change is made as an ECO on release 1.1's final database,
+so release 1.1's RTL, flow and database stay as they are. The RTL and bench
+changes are patches in ``eco/status/``.
+
+**How the ECO is made.** In release 1.1's netlist the term
+``update_free && !status_wait`` is a single gate, an OAI21 of
+``m_upd_tvalid``'s register output, ``m_upd_tready`` and ``status_wait``'s
+register output, and its output feeds only the update loads. The other
+reader of ``status_wait`` drives ``status_busy`` and ``status_wait``'s own
+next state, which keep their function. The patch stage finds the gate as
+the one reader of ``status_wait`` that also reads ``m_upd_tvalid``, moves
+its input from ``status_wait``'s net to ``status_valid``'s, and takes the
+wires off both nets. The routing stage routes them again, together with
+the nets on three release registers whose pins lost their access points
+when the ECO stages of release 1.2 routed this database at eight threads
+(flow ``eco_common.tcl``), and the finish stage writes the views. No cell is
+added, removed, resized or moved. The equivalence of the final netlist
+with the patched RTL's own netlist is ``signoff``'s equiv check.
+
+**Bounds.** The ECO's own sign-off holds the release's ports, pins, pin
+order, outline, placement and clock tree, and its goals follow from the
+patch:
+
+===============  =====  ==========================================================
+Figure           Bound  Derivation
+===============  =====  ==========================================================
+cells_moved      0      no cell of the release moves
+cells_resized    0      no cell of the release changes size
+cells_added      0      the patch moves one gate input
+cells_removed    0      no gate is left without loads
+nets_rerouted    100    the 2 nets of the moved input, about 17 nets on the three
+                        registers whose pins are accessed again, and room for the
+                        nets that the router moves aside
+===============  =====  ==========================================================
+
 Release 1.2: clipped points
 ---------------------------
 
 Release 1.2 adds the count of clipped points to the status beat (interface
-document, section "Update stream"). It is made as a functional ECO on
+document, section "Update stream"). It is designed as a functional ECO on
 release 1.1's final database, so release 1.1's RTL, flow and database stay
-as they are and the change is a patch on both.
+as they are and the change is a patch on both. It is not made, and it
+stands outside the build and CI: its patches are in ``eco/saturation/``, its
+stages in ``flow/sat_*``, and its sign-off configuration in
+``eco/saturation/smg_tile_sat.toml``, all of which run by ``make signoff``
+at commit 364029a. The rest of this section describes it as it stands at
+that commit, on release 1.1 without the status beat's mend of release
+1.1.1.
 
 **Logic.** Each rounded product (``smg_mul_rne``) gets a flag register on
 its second stage, set when the rounded value was outside the 24-bit range.

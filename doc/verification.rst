@@ -108,11 +108,49 @@ closed word, both on the RTL and with the survivor in place (packets run:
 read). A read of a stale word would also show as a wrong coarse beat, which
 the scoreboard compares bit for bit.
 
+Release 1.1.1: the status beat's slot
+-------------------------------------
+
+Release 1.1.1's bench change is a patch in ``eco/status/`` on the release
+1.1 bench, applied with the RTL patch to a copy under
+``build/smg_tile_status/src/``. Its workload run sends a status request
+every 200 to 400 record beats of both bricks (53 with seed 1) while
+``m_upd_tready`` stays high, so its figure ``dir_to_update_max_cycles``,
+which feeds the specification's goal of 15 cycles, covers status beats
+among the update beats. The run fails when the figure is above 15, or when
+fewer than 100 of the measured update beats had a status beat sent between
+their direction beat and them (233 with seed 1).
+
+=======================  ==================================  ===============================
+RTL                      ``dir_to_update_max_cycles``        workload run
+=======================  ==================================  ===============================
+release 1.1 (``rtl/``)   16                                  fails: "16 cycles from a
+                                                             direction beat to its update,
+                                                             above 15"
+release 1.1.1 (patched)  15                                  passes, 703 updates per
+                                                             thousand cycles
+=======================  ==================================  ===============================
+
+The check of the status beat's place follows the interface document (section
+"Where requests meet"): an update beat first driven on ``m_upd`` at the edge
+after the request's may go ahead of the status beat, and none driven later.
+The release 1.1 bench let only the beat already on the port at the request's
+edge go first, and failed four runs on the mended RTL (backpressure,
+credits, malformed and reset). Two faults planted by hand in copies of the
+patched RTL were caught by the patched check: update beats always ahead of
+the status beat, and the status beat a cycle late. Neither is kept as a
+test. ``signoff`` on the patched sources passes every run, with coverage of
+477 of 477 lines and 177 of 177 branches, and 29 of 30 mutants caught over
+all modules and 20 of 20 in control logic, with the same survivor as
+release 1.1.
+
 Release 1.2: clipped points
 ---------------------------
 
-Release 1.2's bench and model are patches in ``eco/`` on the release 1.1
-files, applied to a copy under ``build/smg_tile_sat/src/``. The model marks
+This section describes release 1.2's bench as it stands at commit 364029a,
+where it runs (specification, section "Release 1.2: clipped points").
+Release 1.2's bench and model are patches in ``eco/saturation/`` on the
+release 1.1 files, applied to a copy under ``build/smg_tile_sat/src/``. The model marks
 each interior point whose computation changed an argument in any ``sat()``
 (restriction bricks stop at ``r``) and counts the marked points, stopping at
 255. Its tests cover each kind of clip alone, a point where four steps clip
@@ -191,16 +229,24 @@ Check                                  What it holds                            
                                        their edges, no multicycle path
 ``scripts/scan_shift.sh``              every chain shifts with its length and         two SI nets swapped in chain 5
                                        inversion, on the final netlist
-``scripts/check_m4_spacing.py``        M4 horizontal spacing of at least 40 nm        two M4 wires 24 nm apart; also seen to
-                                       (the deck's M4.S.2) over the whole die on      fail on two stubs of the second release
-                                       our own M4 drawing layer of the final GDS      1.1 run's GDS
+``scripts/check_m4_spacing.py``        M4 horizontal spacing of at least 40 nm        two M4 wires 24 nm apart; a wire 24 nm
+                                       (the deck's M4.S.2) over the whole die, on     from a 24 nm pin square; also seen to
+                                       the M4 wires and pin shapes of the final GDS   fail on two stubs of the second release
+                                       together; pairs between two shapes of one      1.1 run's GDS
+                                       SRAM abstract, inside its outline, are
+                                       counted apart
 =====================================  =============================================  ===========================================
 
 The M4 spacing check stands in for ``signoff``'s DRC rule M4.S.2, whose
 windows draw the SRAM abstracts' own pins and supply stripes on the M4
 drawing layer, 24 nm apart in the kit's abstract (run record "Release 1.1,
 third attempt at the open rows"). That row stays open in
-``signoff/pending`` with a reason that starts with ``tool:``.
+``signoff/pending`` with a reason that starts with ``tool:``. The GDS keeps
+each SRAM as its abstract, whose pins and stripes, like the block's own
+pins, are on the M4 pin datatype (40/251), so the check reads that layer
+with the drawing layer (40/0). The only pairs that it leaves out are those
+whose two edges both lie on one SRAM abstract's shapes, inside its
+outline.
 
 The first two planted faults are ``[[fault]]`` entries of the sign-off
 configuration. The floorplan fault runs in CI, and the others with

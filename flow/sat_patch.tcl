@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] stubs.tcl]
 source [file join [file dirname [info script]] retry.tcl]
-source [file join [file dirname [info script]] sat_common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $threads
 set out [stage sat_patch]
 

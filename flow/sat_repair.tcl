@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] retry.tcl]
 source [file join [file dirname [info script]] scan.tcl]
-source [file join [file dirname [info script]] sat_common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $threads
 set out [stage sat_repair]
 set script [file normalize [info script]]
@@ -40,7 +40,7 @@ proc route_and_report {} {
   wire_report $out/clock_wires.txt detailed_route clock
 }
 
-# A further try after DRT-1231 (flow/retry.tcl, flow/sat_common.tcl)
+# A further try after DRT-1231 (flow/retry.tcl, flow/eco_common.tcl)
 if {[info exists ::env(ROUTE_RETRY_DB)]} {
   read_db $::env(ROUTE_RETRY_DB)
   load_corners

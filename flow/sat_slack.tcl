@@ -6,7 +6,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
-source [file join [file dirname [info script]] sat_common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set_thread_count $threads
 set out [stage sat_patch]
 

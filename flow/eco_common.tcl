@@ -1,4 +1,4 @@
-# Corners and timing of the release 1.2 ECO stages
+# Corners, timing reports and routing retries of the ECO stages
 
 proc load_corners {} {
   global libs_slow libs_fast macro_libs platform signal_layers clock_layers

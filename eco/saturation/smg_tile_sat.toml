@@ -1,5 +1,5 @@
 include = "signoff/smg_tile.limits.toml"
-design = "eco/smg_tile_sat.json"
+design = "eco/saturation/smg_tile_sat.json"
 patience = 3
 
 [files]
