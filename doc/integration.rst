@@ -21,8 +21,9 @@ Hand-off views
 
 The views are built from the final database. ``make signoff`` takes a clean
 checkout through every stage to GDS, runs the whole sign-off and then
-``make views``, which writes the views into ``build/smg_tile/views/`` and
-reads them back:
+``make views`` and ``make status-views``, which write the views of release
+1.1 into ``build/smg_tile/views/`` and those of release 1.1.1, the hand-off,
+into ``build/smg_tile_status/views/``, and read them back:
 
 ================================  ===============================================================
 File                              Contents
@@ -96,25 +97,24 @@ the clock, up to about 40 ps of hold at SS on the inputs, and it must
 allow 12.2 ps on the maximum clock-to-output at SS. Otherwise it should time the tile
 flat from the netlist and SPEF.
 
-Release 1.2
------------
+Release 1.1.1
+-------------
 
-Release 1.2 is release 1.1 with one functional change, made as an ECO on
-release 1.1's final database: bits 79:72 of the status beat on ``m_upd``
-count the points whose results were clipped since reset, stopping at 255
-(Interface of smg_tile, section Update stream). The field reads zero in
-releases 1.0 and 1.1. The outline, the pins and their order, the ports, the
-placement of every cell of release 1.1 and its clock tree are unchanged, so
-a top built around release 1.1 takes release 1.2 without a change of
-floorplan. Its views come from the ECO's final database in
-``build/smg_tile_sat/views/``, with the same files and names as those of
-release 1.1 listed above, and are read back in the same way.
-
-Scan chains of release 1.2 hold the 37 new flip-flops, each placed in a
-chain just ahead of the nearest flip-flop on its clock leaf, so the chains
-differ in length. The ECO's chain report
-(``build/smg_tile_sat/sat_patch/scan_chains.txt``) gives the order, length
-and inversion of each chain.
+Release 1.1.1 is release 1.1 with one change to ``m_upd``, made as an ECO on
+release 1.1's final database: a status beat takes one slot of the port and
+no more, so a direction beat's update beat leaves at most 15 cycles after
+it while status requests flow (Specification of smg_tile, section
+Throughput and latency). The status beat goes out ahead of every update
+beat that is first driven on ``m_upd`` two edges or more after the
+request's transfer (Interface of smg_tile, section Where requests meet).
+The ECO moves one gate input and adds no cell, so the outline, the pins and
+their order, the ports, the placement of every cell, the clock tree and the
+scan chains of release 1.1 stand, and a top built around release 1.1 takes
+release 1.1.1 without a change of floorplan. Its views come from the ECO's
+final database in ``build/smg_tile_status/views/``, with the same files and
+names as those of release 1.1 listed above, and are read back in the same
+way. Bits 79:72 of the status beat read zero: the count of clipped points
+is release 1.2, which is not made.
 
 Pins
 ----
@@ -385,10 +385,11 @@ should therefore feed deep bricks and keep ``s_plane_tvalid`` high.
 Timing through the SRAMs rests on their typical-only views derated by 10%,
 and every Liberty's figures on those paths are estimates.
 
-The block is not signed off. In the sixth release 1.1 run every sign-off
-row passes but one, the DRC row, which is the sign-off tool's: its windows
-count the kit SRAM abstract's own pins, 24 nm from its supply stripes, as
-M4 metal, and our own M4 spacing check over the whole die passes. Setup
+The block is not signed off. In release 1.1.1's ``make signoff`` every
+sign-off row passes but one, the DRC row, which is the sign-off tool's: its
+windows count the kit SRAM abstract's own pins, 24 nm from its supply
+stripes, as M4 metal, and our own M4 spacing check over the whole die, on
+the wires and pin shapes together, passes. Setup
 holds with 3.7 ps to spare at SS, and the worst signal slew is 1.7 ps
 inside the limit at FF, so both margins are small.
 
@@ -398,11 +399,11 @@ What was checked
 =================================  ===================================================  ======
 Check                              What it holds                                        Result
 =================================  ===================================================  ======
-``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: DRC open on a tool row, the rest passes (sixth release 1.1 run)
+``signoff``, both modes, SS to FF  structure, gate simulation, equivalence, routing,    not signed off: DRC open on a tool row, the rest passes (release 1.1.1)
                                    LVS, power, IR drop, slack, clocks, electrical, DRC
-bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
+bench and coverage                 twelve runs against the reference, ring latency on   all 12 runs pass on the patched RTL and on both netlists; 100% of lines and branches; 29 of 30 mutants caught
                                    every cycle
-own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the release database, and each fails on its planted fault (sixth release 1.1 run)
+own checks of ``make signoff``     four-state reset check, scan shift through all 16    all pass on the ECO's database, and each fails on its planted fault (release 1.1.1)
                                    chains, M4 spacing over the GDS, targets and
                                    floorplan checks, each also on its planted fault
 view read-back (``make views``)    views against the database, black box against flat   passes; differences in the section Hand-off views above
@@ -412,7 +413,7 @@ view read-back (``make views``)    views against the database, black box against
 
 Inside the block, the worst setup and hold slack after extraction are
 +3.7 ps for setup at SS, and +23.8, +20.9 and +12.1 ps for hold at SS, TT
-and FF (sixth release 1.1 run). No pin breaks the slew or capacitance
+and FF (release 1.1.1, as in the sixth release 1.1 run). No pin breaks the slew or capacitance
 limit.
 
 What was not checked: capture mode of the scan chains (only shift is

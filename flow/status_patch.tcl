@@ -68,8 +68,8 @@ puts "update load gate: $pin_name ([[$gate getMaster] getName]) on [[$pin getNet
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RELEASE_SPEF)
 }
-read_sdc $sdc_func
 set ::clock_tree_built 1
+read_sdc $sdc_func
 report_checks -through [get_pins $pin_name] -scenes slow -path_delay max -digits 1 > $out/paths_before.txt
 report_checks -through [get_pins u_stream_out.status_valid_reg/QN] -scenes slow -path_delay max -digits 1 >> $out/paths_before.txt
 report_checks -through [get_pins $pin_name] -scenes fast -path_delay min -digits 1 >> $out/paths_before.txt

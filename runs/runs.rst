@@ -469,6 +469,15 @@ bench's figures are in the second table.
      - 0 routing markers, 28 deck markers (tool row)
      - 639 cells added of the patch, 80 removed
      - Release 1.2, third ECO run
+   * - release 1.1.1 ECO, development build (release 1.1 at ten threads, ECO at eight)
+     - ECO patch (one gate input moved), route at the first try (0 violations), finish; sign-off try: 29 passed, record failed before its first row, DRC tool row open
+     - +3.7 (release current_entry[44]); sign-off +3.742
+     - 0.0
+     - +23.8 (SS), +12.063 (FF, sign-off)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 12,178 (0 cells added, 13 nets rerouted)
+     - Release 1.1.1, the status beat's ECO
 
 .. list-table::
    :header-rows: 1
@@ -485,15 +494,27 @@ bench's figures are in the second table.
      - updates_per_kcycle
      - 703
      - at least 700
-   * - workload
+   * - workload, release 1.1 bench (no status request while measuring)
      - dir_to_update_max_cycles
      - 14
+     - at most 15
+   * - workload, release 1.1.1 bench (53 status requests), on release 1.1's RTL
+     - dir_to_update_max_cycles
+     - 16 (run fails)
+     - at most 15
+   * - workload, release 1.1.1 bench, on release 1.1.1's RTL
+     - dir_to_update_max_cycles
+     - 15
      - at most 15
    * - workload
      - ring_latency_cycles
      - 2
      - exactly 2
-   * - gapped (16-plane brick, 5% gaps of up to 16 cycles)
+   * - gapped (16-plane brick, 5% chance of a gap of 1 to 16 cycles), seed 5
      - gapped_updates_per_kcycle
      - 645
      - none; see the design review
+   * - gapped, seeds 101 to 230 (probe)
+     - gapped_updates_per_kcycle
+     - 614 to 664, mean 640
+     - none; run record "Feeder gap and short brick probes"
