@@ -446,10 +446,14 @@ cells_moved      0      no cell of the release moves
 cells_resized    0      no cell of the release changes size
 cells_added      0      the patch moves one gate input
 cells_removed    0      no gate is left without loads
-nets_rerouted    100    the 2 nets of the moved input, about 17 nets on the three
+nets_rerouted    100    the 2 nets of the moved input, the 15 nets on the three
                         registers whose pins are accessed again, and room for the
                         nets that the router moves aside
 ===============  =====  ==========================================================
+
+The sign-off of the ECO's development build read 0 cells added, removed,
+resized or moved and 13 nets rerouted (run record "Release 1.1.1, the
+status beat's ECO").
 
 Release 1.2: clipped points
 ---------------------------

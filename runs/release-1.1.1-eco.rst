@@ -130,6 +130,37 @@ the SDC before the flag of the built clock tree, with ideal clocks. The
 script now sets the flag first. Its database was written again and is the
 same file byte for byte, so the later stages stand.
 
+The clean checkout
+------------------
+
+``make signoff THREADS=10 STATUS_SIGNOFF_FLAGS=--record`` on a clean clone
+of 8974ec4 ran from 20:29 to 23:04 (2 h 34 min, beside the development
+build's runs on the same machine) and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN smg_tile (not signed off): 28 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN smg_tile_status (not signed off): 28 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, record
+
+Release 1.1's DEF of that run is the development build's byte for byte,
+and every sign-off figure of both configurations is the development
+build's (the table above), with cells added, removed, resized and moved 0
+and nets rerouted 13. The record check is not applicable in a run that
+writes the record, and ``runs/signoff.csv`` now holds the ECO's row. The
+lock check is not applicable in a clone outside the project's own folder.
+Every own check passed on both databases and failed on its planted fault:
+the reset check, the scan shift through 16 chains of 11,313 flip-flops,
+the M4 spacing check (272 pairs inside SRAM abstracts, none elsewhere, on
+both GDS files), targets, floorplan and the views' read-back.
+
+``signoff run signoff/smg_tile_status.toml --release`` on the same build,
+with the new record row, fails on the DRC row alone, since the release bars
+allow nothing open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL smg_tile_status (not signed off): 29 passed; failed: drc; not applicable: lock, antenna, rebuilt, levels
+
 Not checked here: the M4 spacing rule's other datatypes (only 40/0 and
 40/251 are read), and the capture mode of the scan chains, as in release
 1.1.

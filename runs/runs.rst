@@ -478,6 +478,15 @@ bench's figures are in the second table.
      - 0 routing markers, 28 deck markers (tool row)
      - 12,178 (0 cells added, 13 nets rerouted)
      - Release 1.1.1, the status beat's ECO
+   * - release 1.1.1, make signoff from a clean clone of 8974ec4 (release 1.1 at ten threads, ECO at eight)
+     - every stage of both releases, full sign-off of both, views and own checks; SIGNOFF OPEN on the DRC tool row for both
+     - +3.742 (sign-off, both)
+     - 0.0
+     - +23.8 (SS), +12.063 (FF, sign-off)
+     - 0
+     - 0 routing markers, 28 deck markers (tool row)
+     - 12,178 (0 cells added, 13 nets rerouted)
+     - Release 1.1.1, the status beat's ECO
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,8 @@ passes north to south through two register stages.
 
 <img src="doc/images/routed.png" width="260" alt="Routed smg_tile, metal M3 to M9: dense M5 over the SRAM block on the west, the two partial-sum SRAMs at the south-east, M8 and M9 power straps across the block, pins on all four edges">
 
-The picture is the routed block of release 1.1.1 from the development
-build of the run record "Release 1.1.1, the status beat's ECO" in `runs/`,
+The picture is the routed block of release 1.1.1 from the `make signoff`
+of the run record "Release 1.1.1, the status beat's ECO" in `runs/`,
 with metal from M3 up; it is release 1.1's layout with two nets routed
 again. The M5 on the west runs over the SRAM block, where the ring's wires
 and the SRAM pin connections cross; the partial-sum SRAMs stand at the
@@ -28,11 +28,13 @@ cycles after its direction beat while status requests flow (16 in release
 1.1). The RTL and bench changes are patches in `eco/status/`, and the ECO
 on release 1.1's final database moves one gate input from `status_wait` to
 `status_valid` and routes two nets again, with no cell added, removed,
-moved or resized. `make signoff` gave, for the ECO's configuration
-`signoff/smg_tile_status.toml`:
+moved or resized. `make signoff THREADS=10 STATUS_SIGNOFF_FLAGS=--record`
+from a clean clone of 8974ec4 ran uninterrupted through both releases'
+stages, sign-off runs, views and own checks in 2 h 34 min, and gave for
+the ECO's configuration `signoff/smg_tile_status.toml`:
 
 ```
-CLEAN_RUN_VERDICT
+SIGNOFF OPEN smg_tile_status (not signed off): 28 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, record
 ```
 
 Everything passes but the DRC row, which is the sign-off tool's (below),
@@ -50,7 +52,9 @@ needed repair.
 | DRC, M4.S.2 (`tool:`), in both configurations | 28 markers inside the top west SRAM's outline | `signoff` draws the kit SRAM abstract's pins and supply stripes, which our GDS keeps from the abstract, as M4 metal, and the abstract puts each signal pin 24 nm from a supply stripe; `make m4-spacing` (and `make status-checks`) runs the rule over the whole die on the M4 wires and pin shapes together and finds 272 such pairs, all between two shapes of one SRAM abstract, and none beside a routed wire |
 
 `signoff run signoff/smg_tile_status.toml --release` fails on that row
-alone, since the release bars allow nothing open (RELEASE_LINE).
+alone, since the release bars allow nothing open (`SIGNOFF FAIL
+smg_tile_status (not signed off): 29 passed; failed: drc`, on the clean
+clone's build).
 
 Release 1.1 (`signoff/smg_tile.toml`, the ECO's start) gives its own
 figures and verdict again in the same run, SIGNOFF OPEN with the DRC
@@ -171,7 +175,7 @@ ten threads on another machine.
 |---|---|---|---|
 | 1.0 | 6761485 (record fcd1ab4) | `v1.0` | not signed off: setup, slew and clock slew open (sixth release run) |
 | 1.1 | 59fb620 (record tagged) | `v1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (sixth release 1.1 run) |
-| 1.1.1 | RELEASE_COMMIT | `v1.1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (run record "Release 1.1.1, the status beat's ECO") |
+| 1.1.1 | 8974ec4 (record tagged) | `v1.1.1` | not signed off: SIGNOFF OPEN with the DRC `tool:` row alone open, and the release bars fail on that row (run record "Release 1.1.1, the status beat's ECO") |
 | 1.2 | not made; its ECO runs at 364029a | | deferred; on a development build at 364029a its ECO met setup (+3.0 ps at SS) and hold with the DRC `tool:` row open, but shrank release 1.1's margin of +3.7 ps (third ECO run) |
 
 ## Layout of the repository
