@@ -14,7 +14,7 @@ passes north to south through two register stages.
 
 The picture is the routed block of release 1.1.1 from the `make signoff`
 of the run record "Release 1.1.1, the status beat's ECO" in `runs/`,
-with metal from M3 up; it is release 1.1's layout with two nets routed
+with metal from M3 up; it is release 1.1's layout with 13 nets routed
 again. The M5 on the west runs over the SRAM block, where the ring's wires
 and the SRAM pin connections cross; the partial-sum SRAMs stand at the
 south-east, behind the coarse residual pins, and the update store along its
@@ -27,8 +27,9 @@ status beat's own slot and no more, so an update beat leaves at most 15
 cycles after its direction beat while status requests flow (16 in release
 1.1). The RTL and bench changes are patches in `eco/status/`, and the ECO
 on release 1.1's final database moves one gate input from `status_wait` to
-`status_valid` and routes two nets again, with no cell added, removed,
-moved or resized. `make signoff THREADS=10 STATUS_SIGNOFF_FLAGS=--record`
+`status_valid` and routes its two nets again, with the nets of three
+registers whose pin access the router redoes (13 nets in all), and no cell
+added, removed, moved or resized. `make signoff THREADS=10 STATUS_SIGNOFF_FLAGS=--record`
 from a clean clone of 8974ec4 ran uninterrupted through both releases'
 stages, sign-off runs, views and own checks in 2 h 34 min, and gave for
 the ECO's configuration `signoff/smg_tile_status.toml`:
